@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and a
+second time later by reading the plan and the requirements. Each finding below
+was shown on a concrete case. The table keeps the case, its severity, the fix
+that the plan now carries, and the test or run that covers it. A run named as
+covering a finding is listed with its current result in the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The trackers handed a tone's minima on only when the same tile's next
+       tone started, so the last tone of each tile in a packet never left and
+       a pause between tones added to the latency.
+     - high
+     - The twelfth cycle's candidates carry a last flag, and the final minima
+       move to the LLR unit in that cycle with a valid bit.
+     - bench runs ``isolated`` (tones far apart, end of packet) and ``short``
+       (symbol ends), every word and latency checked; mutants on the last
+       flag
+   * - R2
+     - The tile got a configuration tag instead of the constellation codes and
+       scales, and a one-bit tag aliased when packets came closer than one
+       latency apart.
+     - high
+     - Each tone carries the whole configuration in force at its acceptance
+       on ``tone_cfg`` (22 bits).
+     - bench run ``config`` (a configuration word between every pair of
+       tones, back-to-back words, all 49 constellation pairs)
+   * - R3
+     - A reset released the top before the tiles, so words and flags from
+       before the reset reached the fresh top and ``obs_ready`` rose while the
+       tiles were still in reset.
+     - high
+     - The top's logic takes a stretched reset that is released after the
+       tiles and the return path. Ready outputs stay low until then. The
+       minimum ``rst_n`` pulse is 2 cycles.
+     - bench runs ``reset`` (minimum pulse in mid-traffic, from a random
+       state, a transfer offered in the first cycle after reset) and
+       ``reset_load``; the four-state simulation of control outputs after
+       reset (not built yet)
+   * - R4
+     - With ``llr_ready`` low across the training fields, stalled tones kept
+       ``fac_ready`` low and each new tone reopened the interlock, so the
+       factor load was shut out for a whole symbol.
+     - medium
+     - A factor load is a window from ``fac_first`` to ``fac_last``. Once
+       ``fac_first`` is offered no tone is admitted until ``fac_last`` is
+       written.
+     - bench run ``reload`` (``llr_ready`` low through the second load,
+       released as the data tones arrive)
+   * - R5
+     - A symbol whose tone count is not a multiple of four put the next
+       symbol's first tone on a busy tile, and back-to-back short symbols let
+       the lag grow past 48 cycles.
+     - medium
+     - A tone is admitted to a tile no sooner than 12 cycles after the one
+       before, so tones never queue in a tile. ``obs_ready`` drops at such a
+       boundary instead. Merge FIFOs hold 4 words.
+     - bench run ``short`` (back-to-back 234-tone and truncated symbols at one
+       tone per 3 cycles, order and latency checked)
+   * - R6
+     - In ``shift`` every clock gate's test enable is 1, the timer passes no
+       edge through the kit's ICG in that state, and the flow would repair no
+       hold on scan paths behind the gates.
+     - high
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free. The
+       sign-off modes apply the case analysis.
+     - sign-off timing in mode ``shift`` at FF at both levels and the scan
+       shift simulation (both with the scan chains, not built yet)
+   * - R7
+     - Four SRAMs cannot stand in a row along the far edge with their pins
+       facing the spine. One behind another, the outer macros' nets cross the
+       inner ones on M6 alone, about 530 nets over the innermost SRAM.
+     - medium
+     - The SRAMs stand one behind another at the far end with about 6 um
+       channels, and the M6 straps over them keep a pitch of at least
+       4.32 um.
+     - the partition's global route: overflow and the congestion map over the
+       SRAM row, kept in runs/
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With registered ready and a skid buffer, a tone could be accepted while
+       its tile or merge entry was busy, then be overtaken by a factor load
+       and rotated with the new factors.
+     - high
+     - Acceptance is admission. ``obs_ready`` rises only after the offered
+       word has been seen and its tile and merge entry are free, so no tone
+       waits in the port.
+     - bench run ``preoffer`` (the first tone after a load is offered while
+       ``fac_first`` is pending and the merge is full; it must be taken after
+       ``fac_last`` and use the new factors)
+   * - S2
+     - After a reset in mid-load the rest of the load had no defined
+       handling: waiting for ``fac_first`` hung the port, and accepting the
+       word wrote it to address 0. Tones resuming in mid-symbol were counted
+       from 0.
+     - medium
+     - After a reset, factor words are taken and discarded until
+       ``fac_first``, and tones until ``obs_first``. Configuration words
+       take effect at once.
+     - bench runs ``reset_load`` and ``reset``
+   * - S3
+     - The top's drop analysis had no current for the four partitions, which
+       carry most of the cells and all 16 SRAMs, so the top could pass its 2%
+       with only its own 12,000 cells drawing current.
+     - high
+     - The top's analysis draws each partition's workload power, its SRAMs'
+       6 mW included, at the partition's M6 supply pins, and fails if that
+       power is missing.
+     - the top's static IR run (not built yet)

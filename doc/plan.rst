@@ -1,0 +1,539 @@
+Mbeya-MIMO detector: plan and specification
+============================================
+
+The subsystem is the soft-output 2x2 MIMO detector of a Wi-Fi 7 client. It
+takes two received samples per data tone from the FFT, rotates them by the
+tone's stored Q^H, runs layered max-log detection for constellations up to
+4096-QAM and hands 24 six-bit LLRs per tone to the LDPC decoder. It runs at
+1.0625 GHz (941 ps) in ASAP7.
+
+We build it on two levels. The partition ``det_tile`` is hardened once and
+placed four times as ``u_tile0`` to ``u_tile3``. The top ``mimo_detector``
+holds the observation and factor distribution on the spine, the configuration
+decoder and the in-order LLR merge. Tone i of a symbol goes to tile i mod 4,
+and its factors live in that tile at address i div 4.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+     - Notes
+   * - Top level
+     - ``mimo_detector``
+     - signed off flat with the four partitions
+   * - Partition
+     - ``det_tile``
+     - instances ``u_tile0`` to ``u_tile3``
+   * - Clock
+     - ``clk``
+     - 941 ps in ``func``, 10 ns in ``shift``
+   * - Modes
+     - ``func``, ``shift``
+     - ``shift`` holds ``scan_en`` and ``test_mode`` at 1, ``func`` at 0
+   * - Reset
+     - ``rst_n``
+     - active low, asynchronous assertion at the top
+   * - Sizing parameter
+     - ``NUM_ENGINES``
+     - metric engines per tile, 2 to 4
+
+Number formats
+--------------
+
+All values are two's complement unless marked unsigned. A format Qa.b has b
+fractional bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Range
+   * - sample I or Q (``y0re`` ... ``y1im``)
+     - 12-bit integer
+     - -2048 to 2047
+   * - Q^H entry, real or imaginary part
+     - 10 bits, Q2.8
+     - -2.0 to 1.996
+   * - ``r00``, ``r11``
+     - 12 bits unsigned, Q6.6
+     - 0 to 63.98
+   * - ``r01`` real or imaginary part
+     - 12 bits, Q6.6
+     - -32.0 to 31.98
+   * - rotated sample y' I or Q
+     - 14-bit integer
+     - -8192 to 8191
+   * - lattice coordinate a
+     - 7-bit integer
+     - -63 to 63
+   * - residual before squaring
+     - 10-bit integer
+     - -511 to 511
+   * - metric
+     - 18 bits unsigned
+     - 0 to 262143
+   * - LLR
+     - 6 bits
+     - -31 to 31
+
+Word layouts
+------------
+
+Observation word (``obs_data`` with ``obs_cfg`` low, and ``tone_data``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 11:0
+     - ``y0re``, antenna 0, I
+   * - 23:12
+     - ``y0im``, antenna 0, Q
+   * - 35:24
+     - ``y1re``, antenna 1, I
+   * - 47:36
+     - ``y1im``, antenna 1, Q
+
+Configuration word (``obs_data`` with ``obs_cfg`` high). One word is one
+configuration packet. Bits not listed are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 2:0
+     - stream 0 constellation code
+   * - 6:4
+     - stream 1 constellation code
+   * - 15:8
+     - LLR scale, unsigned
+   * - 23:16
+     - noise scale, unsigned
+   * - 40
+     - write both constellation codes
+   * - 41
+     - write the LLR scale
+   * - 42
+     - write the noise scale
+
+A word with bit 40 set and code 7 in either field leaves both codes
+unchanged, and its other fields still take effect.
+
+Factor word (``fac_data``), one per tone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 9:0, 19:10
+     - Q^H row 0, column 0, real and imaginary
+   * - 29:20, 39:30
+     - Q^H row 0, column 1, real and imaginary
+   * - 49:40, 59:50
+     - Q^H row 1, column 0, real and imaginary
+   * - 69:60, 79:70
+     - Q^H row 1, column 1, real and imaginary
+   * - 91:80
+     - ``r00``, unsigned
+   * - 103:92
+     - ``r11``, unsigned
+   * - 115:104, 127:116
+     - ``r01``, real and imaginary
+
+Tone configuration (``tone_cfg``, 22 bits), attached to each tone at its
+acceptance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 2:0
+     - stream 0 constellation code
+   * - 5:3
+     - stream 1 constellation code
+   * - 21:6
+     - combined scale S = LLR scale x noise scale, 16 bits unsigned
+
+LLR word (``llr_data``): 24 fields of 6 bits, field k in bits 6k+5:6k.
+Fields 0 to 11 belong to stream 0 and fields 12 to 23 to stream 1. Within a
+stream with m bits per dimension, fields 0 to m-1 carry the I bits b0 to
+b(m-1), fields m to 2m-1 the Q bits, and the rest are zero. BPSK has one field
+(its I bit).
+
+Constellations and Gray mapping
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Constellation
+     - Bits per dimension m
+   * - 0
+     - BPSK (I only)
+     - 1
+   * - 1
+     - QPSK
+     - 1
+   * - 2
+     - 16-QAM
+     - 2
+   * - 3
+     - 64-QAM
+     - 3
+   * - 4
+     - 256-QAM
+     - 4
+   * - 5
+     - 1024-QAM
+     - 5
+   * - 6
+     - 4096-QAM
+     - 6
+   * - 7
+     - reserved, never in force
+     -
+
+Every constellation sits on one lattice in units of the 4096-QAM grid, so one
+datapath serves all. A dimension with m bits has L = 2^m levels with index c
+from 0 to L-1 and coordinate a(c) = (2c + 1 - L) x 2^(6-m). The coordinates are
+the odd integers -63 to 63 for 4096-QAM and +-32 for QPSK. The Q coordinate of
+BPSK is 0 and takes no bit.
+
+The bits of a dimension are the Gray code of c, MSB first, as in IEEE 802.11:
+bit p (p = 0 for b0) is g_p = c[m-1-p] xor c[m-p], with c[m] = 0. For 16-QAM
+the I levels -3, -1, 1, 3 carry b0 b1 = 00, 01, 11, 10.
+
+Channel estimation scales R to this lattice: a noiseless tone has
+y' = R x with x the lattice coordinates of the two streams.
+
+Detection
+---------
+
+Stream 1 is the top layer and stream 0 the bottom layer, as R is upper
+triangular: y'0 = r00 x0 + r01 x1 and y'1 = r11 x1.
+
+Rotation
+~~~~~~~~
+
+For row k, y'k = Q^H[k][0] y0 + Q^H[k][1] y1 in complex arithmetic. Each part
+is summed exactly from the four products (8 fractional bits), then rounded
+half up, y'k = floor((sum + 128) / 256), and saturated to -8192 to 8191.
+
+Slicing
+~~~~~~~
+
+Slicing a value z (Q.6, that is z = 64 x value) against a diagonal entry r
+(Q6.6 integer R) gives the fine index f from 0 to 63, the number of k in 1 to
+63 with z >= R x (2k - 64). For R = 0 that is 63 for z >= 0 and 0 otherwise.
+The index in a constellation with m bits is c = f >> (6 - m), which equals
+slicing against that constellation's own decision boundaries.
+
+Residual and square: for a coordinate a, the residual is
+d = floor((z - R x a) / 64) saturated to -511 to 511, and its square d^2 is at
+most 261121.
+
+Top layer
+~~~~~~~~~
+
+The top layer slices y'1 (as z = 64 y'1, each dimension alone) against
+``r11`` with stream 1's constellation, giving the ML indices (cI, cQ). Its
+candidates are numbered by slot s from 0 to 12E - 1, E = ``NUM_ENGINES``:
+
+- Slot 0: the ML point.
+- Slots 1 to 12: the counter-hypothesis of top-layer bit j = s - 1, with j = 0
+  to 5 the I bits b0 to b5 and j = 6 to 11 the Q bits. The counter-hypothesis
+  of bit p of a dimension is the ML point with that dimension's index replaced
+  by the index nearest to the ML index whose Gray bit p differs. That index is
+  unique, and it is also the level nearest to the received value among those
+  with the other bit value. The slot is valid only if p < m, and a Q slot only
+  if the stream is not BPSK.
+- Slots 13 and up: further neighbours, the ML indices plus the offset
+  (dI, dQ) of entry s - 13 of the table below. A neighbour is valid only if
+  both indices lie in 0 to L - 1, and for BPSK only if dQ = 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entries
+     - Offsets (dI, dQ), in this order
+   * - 0 to 3
+     - (1, 0), (-1, 0), (0, 1), (0, -1)
+   * - 4 to 7
+     - (1, 1), (1, -1), (-1, 1), (-1, -1)
+   * - 8 to 11
+     - (2, 0), (-2, 0), (0, 2), (0, -2)
+   * - 12 to 19
+     - (2, 1), (2, -1), (-2, 1), (-2, -1), (1, 2), (1, -2), (-1, 2), (-1, -2)
+   * - 20 to 23
+     - (2, 2), (2, -2), (-2, 2), (-2, -2)
+   * - 24 to 27
+     - (3, 0), (-3, 0), (0, 3), (0, -3)
+   * - 28 to 34
+     - (3, 1), (3, -1), (-3, 1), (-3, -1), (1, 3), (1, -3), (-1, 3)
+
+A candidate may equal another one, which only repeats a metric. Its top
+term is T = tI^2 + tQ^2 with t the residuals of 64 y'1 against ``r11`` at the
+candidate's coordinates.
+
+Bottom layer
+~~~~~~~~~~~~
+
+For a top candidate with coordinates (aI, aQ), interference cancellation
+gives, in Q.6,
+
+- zI = 64 y'0re - (R01re aI - R01im aQ)
+- zQ = 64 y'0im - (R01re aQ + R01im aI)
+
+with R01 the Q6.6 integers of ``r01``. Each dimension of z is sliced against
+``r00`` with stream 0's constellation to the ML indices, and its residual
+squares give B = dI^2 + dQ^2 (for BPSK the Q residual is taken at a = 0).
+
+Each valid candidate yields 13 metrics, each the exact sum saturated to
+262143:
+
+- its own metric M = T + B
+- for each valid bit p of each bottom-layer dimension, the counter-hypothesis
+  metric with that dimension's residual taken at the nearest index whose Gray
+  bit p differs from the bottom ML index (same rule as the top layer)
+
+Minimum tracking
+~~~~~~~~~~~~~~~~
+
+Each tone has 48 running minima, two for each of its 24 bits, one for the bit
+value 0 and one for 1. A valid candidate updates them with:
+
+- M for each valid top-layer bit, at the candidate's own bit value
+- M for each valid bottom-layer bit, at the bottom ML point's bit value
+- the bit's counter-hypothesis metric at the other value
+
+A minimum that no candidate updated reads 262143. The order of updates does
+not change the result.
+
+LLRs
+~~~~
+
+For a valid bit with minima m0 (bit value 0) and m1 (value 1),
+LLR = floor(((m1 - m0) x S + 32768) / 65536), saturated to -31 to 31, with S
+from ``tone_cfg``. A positive LLR favours the bit value 0. Invalid fields are
+zero.
+
+Flow control
+------------
+
+No ready signal and no credit crosses the spine. A tile never stalls, and its
+latency is fixed. The top admits a tone to tile k only if:
+
+- at least 12 cycles have passed since the last tone admitted to tile k
+- fewer than 4 tones admitted to tile k have not yet left ``llr_data``
+- no factor load is pending or under way
+
+Acceptance and admission are the same event. ``obs_ready`` is registered and
+rises in the cycle after a word has been offered, and only when that word can
+be taken: a configuration word always, a tone only if its tile (0 for a tone
+with ``obs_first``, else the next in turn) meets the three rules. The port
+therefore holds no tone that the tiles cannot take, and a tone is never
+accepted ahead of a factor load that it must follow. A source that offers its
+next word right after a transfer sees one cycle without ``obs_ready`` per word,
+so the port takes up to one word every 2 cycles.
+
+Each admitted tone carries the configuration in force at its acceptance on
+``tone_cfg``, so a configuration word takes effect exactly at the next tone.
+The merge delivers words in admission order.
+
+A factor load is the window from a word with ``fac_first`` to a word with
+``fac_last``; both flags may be on one word. Once a word with ``fac_first`` is
+offered, no further tone is admitted. ``fac_ready`` rises once 6 cycles have
+passed since the last admission, then stays high, one word a cycle, until the
+word with ``fac_last`` is taken. Admission reopens in the next cycle. Word j of
+the window goes to tile j mod 4 at address j div 4, and the count wraps after
+4096 words. A ``fac_first`` inside a window starts the count again.
+
+Outside a window, a factor word without ``fac_first`` is taken and discarded.
+
+After a reset, tones are taken and discarded until a tone with ``obs_first``,
+so a symbol cut by a reset never mixes with the next one. Configuration words
+take effect at once. A tone with ``obs_first`` restarts the tone count at 0.
+The count wraps after 4096 tones.
+
+Pipeline and latency
+--------------------
+
+Latency is the number of cycles from the edge that accepts an observation to
+the edge that transfers its LLR word, with ``llr_ready`` high. Each segment
+below is a count of register stages, starting with the port register that
+loads at the accepting edge. The output register loads 36 cycles after that
+edge and the word is transferred at the next one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Cycles
+   * - Port register, configuration and routing
+     - 2
+   * - Spine out, equal for near and far pairs
+     - 2
+   * - Tile ingress and SRAM read
+     - 3
+   * - Rotation
+     - 3
+   * - Top-layer slicing and candidate list
+     - 3
+   * - Candidate issue, last of 12 cycles
+     - 11
+   * - Metric engine
+     - 5
+   * - Pre-reduction and tracker update
+     - 2
+   * - LLR scaling and output register
+     - 2
+   * - Spine return, equal for near and far
+     - 2
+   * - Merge and output register
+     - 2
+   * - Total
+     - 37
+
+The goal is at most 48 cycles. Tones never queue inside a tile, so the
+figure is the same for every tone.
+
+Throughput
+----------
+
+Four tiles at one tone each per 12 cycles carry 4 x 1062.5 / 12 = 354.2 M
+tones/s, against 3920 / 13.6 us = 288.2 M tones/s for a 320 MHz symbol, a
+margin of 23%. The FFT sends at most one tone per 3 cycles, exactly the tiles'
+rate. Configuration words take port cycles but no tile time.
+
+Reset
+-----
+
+``rst_n`` asserts the synchronizer at once and is released through its two
+stages. The synchronized reset runs down the spine as a pipeline to each
+tile's synchronous ``rst_n``. The top's own logic takes its reset from a
+stretched copy that is released after the tiles and after every stage of the
+return path, so the top always leaves reset last. ``obs_ready`` and
+``fac_ready`` stay low until then.
+
+The minimum ``rst_n`` pulse is 2 cycles of ``clk``. SRAM contents survive a
+reset and are undefined until the next complete factor load.
+
+Memories
+--------
+
+Each tile has four ``sram_256x128`` wrappers on ``fakeram_256x128``, bank
+``address[9:8]``. A tile holds 980 tones in 1024 words. Only the addressed
+bank is enabled. The kit gives a typical view only, so SRAM timing is derated
+by 10%, and every figure that rests on it is an estimate.
+
+Floorplan
+---------
+
+The subsystem outline is an L. The die is the bounding box, and the notch at
+its lower right, where the LDPC decoder sits, is blocked on every layer.
+
+- The full-width band holds the near pair directly above the leg and the far
+  pair above it. Each pair is mirrored about the vertical spine, the left copy
+  in R0 and the right copy in MY, so every partition pin faces the spine. Tiles
+  0 and 1 form the near pair and tiles 2 and 3 the far pair.
+- The spine is a logic channel of about 20 um between the left and right
+  copies, with the forward and return registers beside each pair. The plain
+  channel between the pairs is at most 12 um and holds no cells.
+- The leg spans from the west edge to just past the spine and is as tall as
+  the band, so the spine root and the merge sit at its upper right corner,
+  beside the notch. Observations, factor loads, clock, reset and scan enter on
+  the leg's west edge. LLRs leave on the notch's inner vertical edge.
+
+The partition is a rectangle with every pin on its spine edge (east in R0).
+The four SRAMs stand upright at the far (west) end, one behind another, each
+mirrored so that its pin edge faces the spine. Logic fills the rest in
+data-flow order from the input pin groups to the output group. The width is a
+multiple of 0.432 um and the height a multiple of the 0.27 um row, so that MY
+copies land on the same grid.
+
+Clocking
+--------
+
+``clk`` enters on the leg's west edge, runs to the spine root and up the spine
+as a trunk with taps at each pair. A partition's clock pin is a sink that
+carries the partition's own insertion delay from its timing view, and the
+top's spine registers beside a pair are balanced to that pair's registers.
+Clock gates sit per unit (metric engines, trackers, LLR unit, merge FIFOs) on
+the kit's ICG, and ``scan_en`` opens them in ``shift``.
+
+The kit's ICG passes no edge in the timer while its enable or test enable is
+held at 1. The flow's constraints therefore leave ``scan_en`` and
+``test_mode`` free so that shift-mode hold is repaired, and the sign-off modes
+apply the case analysis.
+
+Power
+-----
+
+The partition uses M1 to M6: M1 and M2 rails, M5 vertical and M6 horizontal
+straps, and supply pins on M6. Each SRAM's M4 straps are joined by M5 over the
+macro. The top routes signals up to M7, uses M7 straps over the partitions
+down to their M6 pins, and M8 and M9 as the main mesh. The static drop limit
+of 3% is shared as 1% for the partition and 2% for the top, since the drops
+of the two levels add. Each SRAM counts 1.5 mW. The top's analysis draws each
+partition's own workload power, its four SRAMs' 6 mW included, at the
+partition's M6 supply pins, and it is fed at bump sites on M9 over the L
+only.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Figure
+   * - Tone rate
+     - 4 tiles x 1062.5 MHz / 12
+     - 354.2 M tones/s
+   * - Needed rate
+     - 3920 tones / 13.6 us
+     - 288.2 M tones/s (23% margin)
+   * - Latency
+     - sum of the pipeline table
+     - 37 of 48 cycles
+   * - Merge entries per tile
+     - a reservation spans 37 cycles, one admission per 12 cycles
+     - 4
+   * - Factor words per tile
+     - 3920 / 4
+     - 980 of 1024
+   * - Partition area
+     - 25,000 cells x 0.12 um2 + 4 x 1404 um2, at 53%
+     - about 16,300 um2
+   * - Partition outline
+     - 16,300 um2 at about 1.3:1
+     - about 146 x 112 um
+   * - Partition pins
+     - 387 on a 112 um edge
+     - 0.29 um per pin, on M4 and M6
+   * - M6 tracks over the inner SRAM
+     - about 530 nets of the outer SRAMs
+     - half of 84 um
+   * - Top outline
+     - two partitions and the spine wide, the band and the leg tall
+     - about 316 x 472 um, notch about 23%
+
+Test
+----
+
+Scan flops are the kit's SDFH cells, swapped in by script after synthesis.
+Each tile has eight chains, and the top's eight chains pass through the four
+tiles in turn and end in the top's own segment. Shift runs at 100 MHz in the
+mode ``shift``. ``test_mode`` bypasses the reset synchronizer and holds no
+functional state. Clock gates open on ``scan_en``.

@@ -1,0 +1,1 @@
+# det_tile flow targets

@@ -1,0 +1,1 @@
+# mimo_detector flow targets
