@@ -254,8 +254,8 @@ candidates are numbered by slot s from 0 to 12E - 1, E = ``NUM_ENGINES``:
   to 5 the I bits b0 to b5 and j = 6 to 11 the Q bits. The counter-hypothesis
   of bit p of a dimension is the ML point with that dimension's index replaced
   by the index nearest to the ML index whose Gray bit p differs. That index is
-  unique, and it is also the level nearest to the received value among those
-  with the other bit value. The slot is valid only if p < m, and a Q slot only
+  unique, and for r11 > 0 it is also the level nearest to the received value
+  among those with the other bit value. The slot is valid only if p < m, and a Q slot only
   if the stream is not BPSK.
 - Slots 13 and up: further neighbours, the ML indices plus the offset
   (dI, dQ) of entry s - 13 of the table below. A neighbour is valid only if
@@ -359,6 +359,8 @@ the window goes to tile j mod 4 at address j div 4, and the count wraps after
 4096 words. A ``fac_first`` inside a window starts the count again.
 
 Outside a window, a factor word without ``fac_first`` is taken and discarded.
+A tone offered while a load is pending or under way is not taken until the
+word with ``fac_last`` has been taken.
 
 After a reset, tones are taken and discarded until a tone with ``obs_first``,
 so a symbol cut by a reset never mixes with the next one. Configuration words
@@ -426,7 +428,8 @@ return path, so the top always leaves reset last. ``obs_ready`` and
 ``fac_ready`` stay low until then.
 
 The minimum ``rst_n`` pulse is 2 cycles of ``clk``. SRAM contents survive a
-reset and are undefined until the next complete factor load.
+reset but are undefined after it: a tone's LLRs are defined only if its factor
+address was written since the last reset.
 
 Memories
 --------
