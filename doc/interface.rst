@@ -100,7 +100,9 @@ Top level ``mimo_detector``
      - 8
      - scan chain outputs (driven low until the chains are stitched)
 
-That makes 351 signal pins. The port budgets in ``func`` are the
+That makes 351 signal pins. ``llr_valid`` is low for at least one cycle after
+each transfer, so the LLR port delivers at most one word every 2 cycles, which
+is above the tiles' rate of one word every 3 cycles. The port budgets in ``func`` are the
 specification's: observations 375 ps, factor loads 470 ps and LLRs 330 ps of
 external delay in both directions, scan ports 30% of the period.
 
@@ -184,9 +186,8 @@ The partition relies on three rules, which ``mimo_detector`` keeps and the
 testbench asserts at every partition's ports:
 
 - Two ``tone_valid`` cycles are at least 12 cycles apart.
-- ``fac_valid`` and ``tone_valid`` are never high in the same cycle, and a
-  factor write is never closer than 6 cycles after a tone, nor a tone closer
-  than 1 cycle after a factor write.
+- ``fac_valid`` and ``tone_valid`` are never high in the same cycle, so an
+  SRAM bank is never read and written at one edge.
 - ``llr_valid`` is never refused: the top holds a free merge entry for every
   admitted tone.
 

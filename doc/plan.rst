@@ -334,7 +334,8 @@ No ready signal and no credit crosses the spine. A tile never stalls, and its
 latency is fixed. The top admits a tone to tile k only if:
 
 - at least 12 cycles have passed since the last tone admitted to tile k
-- fewer than 4 tones admitted to tile k have not yet left ``llr_data``
+- fewer than 4 tones admitted to tile k have not yet left ``llr_data``,
+  counting the words that left at earlier edges
 - no factor load is pending or under way
 
 Acceptance and admission are the same event. ``obs_ready`` is registered and
@@ -351,10 +352,12 @@ Each admitted tone carries the configuration in force at its acceptance on
 The merge delivers words in admission order.
 
 A factor load is the window from a word with ``fac_first`` to a word with
-``fac_last``; both flags may be on one word. Once a word with ``fac_first`` is
-offered, no further tone is admitted. ``fac_ready`` rises once 6 cycles have
-passed since the last admission, then stays high, one word a cycle, until the
-word with ``fac_last`` is taken. Admission reopens in the next cycle. Word j of
+``fac_last``, and both flags may be on one word. No tone is admitted after the
+edge at which a word with ``fac_first`` is first offered, and a tone taken at
+that edge comes before the load. The first word of the load is taken no sooner
+than 6 cycles after the last admission. ``fac_ready`` then stays high, one
+word a cycle, until the word with ``fac_last`` is taken, and admission reopens
+in the next cycle. Word j of
 the window goes to tile j mod 4 at address j div 4, and the count wraps after
 4096 words. A ``fac_first`` inside a window starts the count again.
 
@@ -425,7 +428,10 @@ stages. The synchronized reset runs down the spine as a pipeline to each
 tile's synchronous ``rst_n``. The top's own logic takes its reset from a
 stretched copy that is released after the tiles and after every stage of the
 return path, so the top always leaves reset last. ``obs_ready`` and
-``fac_ready`` stay low until then.
+``fac_ready`` stay low until then. The ready outputs and ``llr_valid`` are low
+from the first edge at which ``rst_n`` is sampled low, and a transfer at that
+edge is void. The ready outputs can first rise at the twelfth edge after the
+first edge that samples ``rst_n`` high.
 
 The minimum ``rst_n`` pulse is 2 cycles of ``clk``. SRAM contents survive a
 reset but are undefined after it: a tone's LLRs are defined only if its factor
