@@ -182,8 +182,8 @@ a flip-flop. The partition has no ready output and never stalls.
 
 That makes 387 pins, all on the spine edge.
 
-The partition relies on three rules, which ``mimo_detector`` keeps and the
-testbench asserts at every partition's ports:
+The partition relies on three rules, which ``mimo_detector`` keeps and
+``det_tile`` asserts at its own ports:
 
 - Two ``tone_valid`` cycles are at least 12 cycles apart.
 - ``fac_valid`` and ``tone_valid`` are never high in the same cycle, so an

@@ -351,6 +351,11 @@ Each admitted tone carries the configuration in force at its acceptance on
 ``tone_cfg``, so a configuration word takes effect exactly at the next tone.
 The merge delivers words in admission order.
 
+At a symbol boundary whose tone count is not a multiple of four, the next
+symbol's first tone waits up to 9 cycles for tile 0. A source sending one
+tone every 3 cycles then falls behind by that much and catches up only in the
+gap between symbols (the guard interval), so it needs a small queue.
+
 A factor load is the window from a word with ``fac_first`` to a word with
 ``fac_last``, and both flags may be on one word. No tone is admitted after the
 edge at which a word with ``fac_first`` is first offered, and a tone taken at
@@ -430,7 +435,8 @@ stretched copy that is released after the tiles and after every stage of the
 return path, so the top always leaves reset last. ``obs_ready`` and
 ``fac_ready`` stay low until then. The ready outputs and ``llr_valid`` are low
 from the first edge at which ``rst_n`` is sampled low, and a transfer at that
-edge is void. The ready outputs can first rise at the twelfth edge after the
+edge is void, so no word from before the reset is transferred from the second
+edge after ``rst_n`` falls. The ready outputs can first rise at the twelfth edge after the
 first edge that samples ``rst_n`` high.
 
 The minimum ``rst_n`` pulse is 2 cycles of ``clk``. SRAM contents survive a

@@ -1,0 +1,71 @@
+{
+  "top": "det_tile",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/factor_store.sv",
+    "rtl/tile_ingress.sv",
+    "rtl/rotation_unit.sv",
+    "rtl/candidate_gen.sv",
+    "rtl/metric_engine.sv",
+    "rtl/min_tracker.sv",
+    "rtl/llr_unit.sv",
+    "rtl/det_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mimo_detector_tb",
+    "files": [
+      "rtl/reset_sync.sv",
+      "rtl/obs_ingress.sv",
+      "rtl/config_decoder.sv",
+      "rtl/factor_ingress.sv",
+      "rtl/spine.sv",
+      "rtl/llr_merge.sv",
+      "rtl/mimo_detector.sv",
+      "tb/mimo_detector_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=workload +case=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/detector.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/det_tile/config.mk",
+    "sdc": [
+      "constraints/det_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tone_rate_mtps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

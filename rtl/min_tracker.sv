@@ -1,0 +1,123 @@
+// Pre-reduction over the engines and the 48 one-cycle running minima of a tone.
+module min_tracker #(
+  parameter int NUM_ENGINES = 2
+) (
+  input  logic                                clk,
+  input  logic                                gated_clk,
+  input  logic                                rst_n,
+  input  logic                                in_active,
+  input  logic                                in_first,
+  input  logic                                in_last,
+  input  logic [NUM_ENGINES-1:0]              in_valid,
+  input  logic [NUM_ENGINES-1:0][17:0]        in_metric,
+  input  logic [NUM_ENGINES-1:0][11:0][17:0]  in_counter,
+  input  logic [NUM_ENGINES-1:0][11:0]        in_top_bits,
+  input  logic [NUM_ENGINES-1:0][11:0]        in_bottom_bits,
+  input  logic [21:0]                         tone_cfg,
+  input  logic                                tone_first,
+  output logic                                busy,
+  output logic                                final_valid,
+  output logic [47:0][17:0]                   final_minimum,
+  output logic [21:0]                         final_cfg,
+  output logic                                final_first
+);
+
+  localparam logic [17:0] ABSENT = 18'h3ffff;
+
+  logic              reduced_active;
+  logic              reduced_first;
+  logic              reduced_last;
+  logic [47:0][17:0] reduced;
+  logic [47:0][17:0] minimum;
+  logic [47:0]       take;
+
+  // MINIMUM OVER THE ENGINES
+  // Pairwise compares side by side and a one-hot select keep the fan-in to
+  // one compare level for every engine count; ties go to the lower engine.
+  function automatic logic [17:0] engine_minimum(input logic [NUM_ENGINES-1:0][17:0] value);
+    logic [NUM_ENGINES-1:0] win;
+    logic [17:0]            result;
+    for (int a = 0; a < NUM_ENGINES; a++) begin
+      win[a] = 1'b1;
+      for (int b = 0; b < NUM_ENGINES; b++) begin
+        if (b < a) begin
+          win[a] = win[a] & (value[a] < value[b]);
+        end else if (b > a) begin
+          win[a] = win[a] & (value[a] <= value[b]);
+        end
+      end
+    end
+    result = '0;
+    for (int a = 0; a < NUM_ENGINES; a++) begin
+      result = result | (value[a] & {18{win[a]}});
+    end
+    return result;
+  endfunction
+
+  // CONTROL
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reduced_active <= 1'b0;
+    end else begin
+      reduced_active <= in_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reduced_first <= in_first;
+    reduced_last <= in_last;
+  end
+
+  assign busy = in_active | reduced_active;
+  assign final_valid = reduced_active & reduced_last;
+
+  // PRE-REDUCTION (E26)
+  // Tracker 2h + v holds bit h at value v, h = 12 s + 6 d + p. A top-layer
+  // bit gets the own metric at the candidate's value; a bottom-layer bit
+  // gets it at the bottom ML value and the counter metric at the other.
+  always_ff @(posedge gated_clk) begin
+    logic [NUM_ENGINES-1:0][17:0] contribution;
+    for (int h = 0; h < 24; h++) begin
+      for (int v = 0; v < 2; v++) begin
+        for (int e = 0; e < NUM_ENGINES; e++) begin
+          if (!in_valid[e]) begin
+            contribution[e] = ABSENT;
+          end else if (h >= 12) begin
+            contribution[e] = (in_top_bits[e][h-12] == 1'(v)) ? in_metric[e] : ABSENT;
+          end else begin
+            contribution[e] = (in_bottom_bits[e][h] == 1'(v)) ? in_metric[e] : in_counter[e][h];
+          end
+        end
+        reduced[2*h+v] <= engine_minimum(contribution);
+      end
+    end
+  end
+
+  // RUNNING MINIMA
+  // The compare serves the loop and the tone's final value alike.
+  always_comb begin
+    for (int k = 0; k < 48; k++) begin
+      take[k] = reduced[k] < minimum[k];
+      final_minimum[k] = take[k] ? reduced[k] : minimum[k];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int k = 0; k < 48; k++) begin
+      if (reduced_active && (reduced_first || take[k])) begin
+        minimum[k] <= reduced[k];
+      end
+    end
+  end
+
+  // TONE CONTEXT
+  // The candidate generator holds the tone's context through its 12 issue
+  // cycles, which cover the tone's first tracker cycle.
+  always_ff @(posedge gated_clk) begin
+    if (reduced_active && reduced_first) begin
+      final_cfg <= tone_cfg;
+      final_first <= tone_first;
+    end
+  end
+
+endmodule
