@@ -484,7 +484,9 @@ as a trunk with taps at each pair. A partition's clock pin is a sink that
 carries the partition's own insertion delay from its timing view, and the
 top's spine registers beside a pair are balanced to that pair's registers.
 Clock gates sit per unit (metric engines, trackers, LLR unit, merge FIFOs) on
-the kit's ICG, and ``scan_en`` opens them in ``shift``.
+the kit's ICG, and ``scan_en`` opens them in ``shift``. Each merge FIFO entry
+has its own gate behind the merge's gate, so an entry's data flip-flops load
+without an enable multiplexer.
 
 The kit's ICG passes no edge in the timer while its enable or test enable is
 held at 1. The flow's constraints therefore leave ``scan_en`` and

@@ -3,6 +3,7 @@ module llr_merge (
   input  logic              clk,
   input  logic              fifo_clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              admit,
   input  logic [1:0]        admit_tile,
   input  logic [3:0]        return_valid,
@@ -24,13 +25,25 @@ module llr_merge (
 
   assign fifo_write = |return_valid;
 
-  always_ff @(posedge fifo_clk) begin
-    for (int tile = 0; tile < 4; tile++) begin
-      for (int entry = 0; entry < 4; entry++) begin
-        if (return_valid[tile] && write_pointer[tile][1:0] == 2'(entry)) begin
-          fifo_entry[tile][entry] <= {return_first[tile], return_data[tile]};
-        end
+  // Each entry loads on its own gate behind the unit gate, so its data
+  // flip-flops need no enable mux.
+  for (genvar tile = 0; tile < 4; tile++) begin : g_tile
+    for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+      logic         entry_clk;
+      logic [144:0] entry_word;
+
+      clock_gate u_entry_gate (
+        .clk         (fifo_clk),
+        .enable      (return_valid[tile] && write_pointer[tile][1:0] == 2'(entry)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_word <= {return_first[tile], return_data[tile]};
       end
+
+      assign fifo_entry[tile][entry] = entry_word;
     end
   end
 

@@ -243,6 +243,7 @@ module mimo_detector (
     .clk           (clk),
     .fifo_clk      (fifo_clk),
     .rst_n         (top_rst_n),
+    .scan_en       (scan_en),
     .admit         (admit),
     .admit_tile    (admit_tile),
     .return_valid  (return_valid),
