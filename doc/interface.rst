@@ -191,7 +191,7 @@ The partition relies on three rules, which ``mimo_detector`` keeps and
 - ``llr_valid`` is never refused: the top holds a free merge entry for every
   admitted tone.
 
-The partition's latency is fixed: ``llr_valid`` rises 28 cycles after the edge
+The partition's latency is fixed: ``llr_valid`` rises 29 cycles after the edge
 at which ``tone_valid`` was sampled.
 
 Registers

@@ -381,7 +381,7 @@ Pipeline and latency
 Latency is the number of cycles from the edge that accepts an observation to
 the edge that transfers its LLR word, with ``llr_ready`` high. Each segment
 below is a count of register stages, starting with the port register that
-loads at the accepting edge. The output register loads 36 cycles after that
+loads at the accepting edge. The output register loads 37 cycles after that
 edge and the word is transferred at the next one.
 
 .. list-table::
@@ -396,7 +396,7 @@ edge and the word is transferred at the next one.
    * - Tile ingress and SRAM read
      - 3
    * - Rotation
-     - 3
+     - 4
    * - Top-layer slicing and candidate list
      - 3
    * - Candidate issue, last of 12 cycles
@@ -412,7 +412,7 @@ edge and the word is transferred at the next one.
    * - Merge and output register
      - 2
    * - Total
-     - 37
+     - 38
 
 The goal is at most 48 cycles. Tones never queue inside a tile, so the
 figure is the same for every tone.
@@ -523,9 +523,9 @@ Sizes and margins
      - 288.2 M tones/s (23% margin)
    * - Latency
      - sum of the pipeline table
-     - 37 of 48 cycles
+     - 38 of 48 cycles
    * - Merge entries per tile
-     - a reservation spans 37 cycles, one admission per 12 cycles
+     - a reservation spans 38 cycles, one admission per 12 cycles
      - 4
    * - Factor words per tile
      - 3920 / 4
