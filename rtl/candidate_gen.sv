@@ -1,37 +1,38 @@
-// Top-layer slicing, candidate list, issue and per-stage tone context of the metric engines.
+// Top-layer slicing, candidate list and issue, with the tone context of every engine stage.
 module candidate_gen #(
   parameter int NUM_ENGINES = 2
 ) (
-  input  logic                                clk,
-  input  logic                                rst_n,
-  input  logic                                in_valid,
-  input  logic                                in_first,
-  input  logic [21:0]                         in_cfg,
-  input  logic signed [13:0]                  in_y0re,
-  input  logic signed [13:0]                  in_y0im,
-  input  logic signed [13:0]                  in_y1re,
-  input  logic signed [13:0]                  in_y1im,
-  input  logic [11:0]                         in_r00,
-  input  logic [11:0]                         in_r11,
-  input  logic signed [11:0]                  in_r01re,
-  input  logic signed [11:0]                  in_r01im,
-  output logic                                issue_active,
-  output logic                                issue_first,
-  output logic                                issue_last,
-  output logic [NUM_ENGINES-1:0]              issue_valid,
-  output logic [NUM_ENGINES-1:0][5:0]         issue_index_i,
-  output logic [NUM_ENGINES-1:0][5:0]         issue_index_q,
-  output logic signed [1:0][21:0]             base_u,
-  output logic signed [1:0][20:0]             base_t,
-  output logic signed [3:0][1:0][15:0]        ic_multiples,
-  output logic signed [7:0][17:0]             step_multiples,
-  output logic signed [7:0][17:0]             slice_multiples,
-  output logic signed [17:0]                  slice_shifted_r00,
-  output logic signed [17:0]                  slice_shifted_r00_neg,
-  output logic [2:0]                          slice_shift,
-  output logic                                slice_bpsk,
-  output logic [21:0]                         tone_cfg,
-  output logic                                tone_first
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         in_valid,
+  input  logic                         in_first,
+  input  logic [21:0]                  in_cfg,
+  input  logic signed [13:0]           in_y0re,
+  input  logic signed [13:0]           in_y0im,
+  input  logic signed [13:0]           in_y1re,
+  input  logic signed [13:0]           in_y1im,
+  input  logic [11:0]                  in_r00,
+  input  logic [11:0]                  in_r11,
+  input  logic signed [11:0]           in_r01re,
+  input  logic signed [11:0]           in_r01im,
+  output logic                         next_load,
+  output logic                         next_first,
+  output logic                         next_last,
+  output logic [NUM_ENGINES-1:0]       next_valid,
+  output logic [NUM_ENGINES-1:0][5:0]  next_index_i,
+  output logic [NUM_ENGINES-1:0][5:0]  next_index_q,
+  output logic [1:0][21:0]             base_u,
+  output logic [1:0][20:0]             base_t,
+  output logic [3:0][1:0][15:0]        ic_multiples,
+  output logic [3:0][17:0]             step_multiples,
+  output logic [3:0][17:0]             trial_multiples,
+  output logic [7:0][17:0]             slice_multiples,
+  output logic [17:0]                  slice_shifted_r00,
+  output logic [17:0]                  slice_shifted_r00_neg,
+  output logic [2:0]                   slice_shift,
+  output logic                         slice_bpsk,
+  output logic [21:0]                  tone_cfg,
+  output logic                         tone_first
 );
 
   typedef struct packed {
@@ -47,64 +48,80 @@ module candidate_gen #(
     logic [5:0] index_q;
   } candidate_t;
 
+  typedef struct packed {
+    logic [7:0][17:0] multiples;
+    logic [17:0]      shifted;
+    logic [17:0]      shifted_neg;
+    logic [2:0]       shift;
+    logic             bpsk;
+  } slice_context_t;
+
   logic                valid_e7;
   logic                valid_e8;
+  logic                issuing;
   logic [3:0]          cycle;
 
   logic [1:0][2:0]     fine_high_e7;
   logic [1:0][17:0]    remainder_e7;
   logic [11:0]         r00_e7;
   logic [11:0]         r11_e7;
+  logic [13:0]         r11x3_e7;
+  logic [6:0][16:0]    r00_odd_e7;
   logic signed [11:0]  r01re_e7;
   logic signed [11:0]  r01im_e7;
-  logic signed [1:0][15:0] base_part_u_e7;
-  logic signed [1:0][12:0] base_slope_u_e7;
-  logic signed [1:0][15:0] base_part_t_e7;
-  logic signed [1:0][12:0] base_slope_t_e7;
+  logic signed [13:0]  r01rex3_e7;
+  logic signed [13:0]  r01imx3_e7;
+  logic [1:0][15:0]    base_part_u_e7;
+  logic [1:0][13:0]    base_slope_u_e7;
+  logic [1:0][15:0]    base_part_t_e7;
+  logic [1:0][13:0]    base_slope_t_e7;
   logic [21:0]         cfg_e7;
   logic                first_e7;
 
   logic [1:0][5:0]     fine_e8;
-  logic [16:0]         r00x3_e8;
-  logic [16:0]         r00x5_e8;
-  logic [16:0]         r00x7_e8;
-  logic [16:0]         r00x9_e8;
-  logic [16:0]         r00x11_e8;
-  logic [16:0]         r00x13_e8;
-  logic [16:0]         r00x15_e8;
-  logic [11:0]         r00_e8;
-  logic [13:0]         r11x3_e8;
-  logic [11:0]         r11_e8;
-  logic signed [13:0]  r01rex3_e8;
-  logic signed [13:0]  r01imx3_e8;
-  logic signed [11:0]  r01re_e8;
-  logic signed [11:0]  r01im_e8;
-  logic signed [1:0][15:0] base_part_u_e8;
-  logic signed [1:0][17:0] base_slope_u_e8;
-  logic signed [1:0][15:0] base_part_t_e8;
-  logic signed [1:0][17:0] base_slope_t_e8;
-  logic [21:0]         cfg_e8;
-  logic                first_e8;
+  logic [2:0]          top_bits_e8;
+  logic                top_bpsk_e8;
+  candidate_t [NUM_ENGINES-1:0] first_cycle_e8;
 
-  dimension_t          table_now_i;
-  dimension_t          table_now_q;
   dimension_t          table_i;
   dimension_t          table_q;
-  dimension_t          source_i;
-  dimension_t          source_q;
-  logic [2:0]          top_bits;
-  logic                top_bpsk;
   logic [2:0]          top_bits_held;
   logic                top_bpsk_held;
-  logic signed [7:0][17:0] stage_slice_multiples;
-  logic signed [17:0]  stage_shifted;
-  logic signed [17:0]  stage_shifted_neg;
-  logic [2:0]          stage_shift;
-  logic                stage_bpsk;
-  logic signed [17:0]  step_shifted;
-  logic signed [17:0]  step_shifted_neg;
-  logic [2:0]          step_shift;
-  logic                step_bpsk;
+
+  slice_context_t      issue_slice;
+  slice_context_t      step_slice;
+  slice_context_t      trial_slice;
+  slice_context_t      last_slice;
+
+  logic [2:0]          top_bits_e7;
+  logic                top_bpsk_e7;
+  logic [1:0][5:0]     fine_now;
+  dimension_t          table_now_i;
+  dimension_t          table_now_q;
+
+  // 3:2 COMPRESSOR
+  function automatic logic [1:0][21:0] add3(input logic [21:0] a, input logic [21:0] b, input logic [21:0] c);
+    logic [1:0][21:0] result;
+    result[0] = a ^ b ^ c;
+    result[1] = ((a & b) | (a & c) | (b & c)) << 1;
+    return result;
+  endfunction
+
+  // SUM OF THREE
+  function automatic logic [21:0] sum3(input logic [21:0] a, input logic [21:0] b, input logic [21:0] c);
+    logic [1:0][21:0] pair;
+    pair = add3(a, b, c);
+    return pair[0] + pair[1];
+  endfunction
+
+  // a - b - c for an even a: both increments of the complements sit in free
+  // low bits, so the compressor needs no extra row.
+  function automatic logic [21:0] subtract3(input logic [21:0] a, input logic [21:0] b, input logic [21:0] c);
+    logic [1:0][21:0] pair;
+    pair = add3(a | 22'd1, ~b, ~c);
+    pair[1][0] = 1'b1;
+    return pair[0] + pair[1];
+  endfunction
 
   // CONFIGURATION FIELDS
   function automatic logic [2:0] bits_per_dimension(input logic [2:0] code);
@@ -157,13 +174,13 @@ module candidate_gen #(
     r32 = 22'(r) << 5;
     r64 = 22'(r) << 6;
     difference[0] = y64 + r64;
-    difference[1] = y64 + r32 + r16;
+    difference[1] = sum3(y64, r32, r16);
     difference[2] = y64 + r32;
     difference[3] = y64 + r16;
     difference[4] = y64;
     difference[5] = y64 - r16;
     difference[6] = y64 - r32;
-    difference[7] = y64 - r32 - r16;
+    difference[7] = subtract3(y64, r32, r16);
     return slice_step(difference);
   endfunction
 
@@ -178,9 +195,9 @@ module candidate_gen #(
     difference[2] = value - (22'(r) << 2);
     difference[3] = value - (22'(r3) << 1);
     difference[4] = value - (22'(r) << 3);
-    difference[5] = value - (22'(r) << 3) - (22'(r) << 1);
+    difference[5] = subtract3(value, 22'(r) << 3, 22'(r) << 1);
     difference[6] = value - (22'(r3) << 2);
-    difference[7] = value - (22'(r) << 4) + (22'(r) << 1);
+    difference[7] = sum3(value | 22'd1, ~(22'(r) << 4), 22'(r) << 1);
     result = slice_step(difference);
     return result[20:18];
   endfunction
@@ -282,7 +299,8 @@ module candidate_gen #(
       end
     end else begin
       entry = slot - 13;
-      {offset_i, offset_q} = neighbour(entry);
+      offset_i = neighbour(entry)[7:4];
+      offset_q = neighbour(entry)[3:0];
       result.valid = di.step_valid[offset_i+3] && dq.step_valid[offset_q+3] && (!bpsk || offset_q == 0);
       result.index_i = di.step[offset_i+3];
       result.index_q = dq.step[offset_q+3];
@@ -290,7 +308,7 @@ module candidate_gen #(
     return result;
   endfunction
 
-  // E7 VALID AND E8 VALID
+  // E7 VALID, E8 VALID
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_e7 <= 1'b0;
@@ -302,171 +320,148 @@ module candidate_gen #(
   end
 
   // E7 REGISTER
+  // Bases of the issue stage are 64 P + W << (6 - m1), with P and W formed
+  // here. The Q coordinate of a BPSK top layer is zero.
   always_ff @(posedge clk) begin
+    logic q;
+    q = (in_cfg[5:3] != 3'd0);
     if (in_valid) begin
       {fine_high_e7[0], remainder_e7[0]} <= top_step1(in_y1re, in_r11);
       {fine_high_e7[1], remainder_e7[1]} <= top_step1(in_y1im, in_r11);
-      r00_e7 <= in_r00;
-      r11_e7 <= in_r11;
-      r01re_e7 <= in_r01re;
-      r01im_e7 <= in_r01im;
+      r00_e7     <= in_r00;
+      r11_e7     <= in_r11;
+      r11x3_e7   <= 14'(in_r11) + (14'(in_r11) << 1);
+      r00_odd_e7[0] <= 17'(in_r00) + (17'(in_r00) << 1);
+      r00_odd_e7[1] <= 17'(in_r00) + (17'(in_r00) << 2);
+      r00_odd_e7[2] <= (17'(in_r00) << 3) - 17'(in_r00);
+      r00_odd_e7[3] <= (17'(in_r00) << 3) + 17'(in_r00);
+      r00_odd_e7[4] <= 17'(sum3(22'(in_r00) << 3, 22'(in_r00) << 1, 22'(in_r00)));
+      r00_odd_e7[5] <= 17'(sum3(22'(in_r00) << 3, 22'(in_r00) << 2, 22'(in_r00)));
+      r00_odd_e7[6] <= (17'(in_r00) << 4) - 17'(in_r00);
+      r01re_e7   <= in_r01re;
+      r01im_e7   <= in_r01im;
+      r01rex3_e7 <= 14'(in_r01re) + (14'(in_r01re) <<< 1);
+      r01imx3_e7 <= 14'(in_r01im) + (14'(in_r01im) <<< 1);
+      base_part_u_e7[0]  <= 16'(in_y0re) + 16'(in_r00) + 16'(in_r01re) - (q ? 16'(in_r01im) : 16'd0);
+      base_slope_u_e7[0] <= (q ? 14'(in_r01im) : 14'd0) - 14'(in_r01re);
+      base_part_u_e7[1]  <= 16'(in_y0im) + 16'(in_r00) + (q ? 16'(in_r01re) : 16'd0) + 16'(in_r01im);
+      base_slope_u_e7[1] <= -(q ? 14'(in_r01re) : 14'd0) - 14'(in_r01im);
+      base_part_t_e7[0]  <= 16'(in_y1re) + 16'(in_r11);
+      base_slope_t_e7[0] <= -14'(in_r11);
+      base_part_t_e7[1]  <= 16'(in_y1im) + (q ? 16'(in_r11) : 16'd0);
+      base_slope_t_e7[1] <= q ? -14'(in_r11) : 14'd0;
       cfg_e7 <= in_cfg;
       first_e7 <= in_first;
     end
   end
 
-  // Bases of the issue stage are 64 P + W << (6 - m1): P and W here, the
-  // shift and sum at E8. The Q coordinate of a BPSK top layer is zero.
-  always_ff @(posedge clk) begin
-    logic q;
-    q = (in_cfg[5:3] != 3'd0);
-    if (in_valid) begin
-      base_part_u_e7[0]  <= 16'(in_y0re) + 16'(in_r00) + 16'(in_r01re) - (q ? 16'(in_r01im) : 16'sd0);
-      base_slope_u_e7[0] <= (q ? 13'(in_r01im) : 13'sd0) - 13'(in_r01re);
-      base_part_u_e7[1]  <= 16'(in_y0im) + 16'(in_r00) + (q ? 16'(in_r01re) : 16'sd0) + 16'(in_r01im);
-      base_slope_u_e7[1] <= -(q ? 13'(in_r01re) : 13'sd0) - 13'(in_r01im);
-      base_part_t_e7[0]  <= 16'(in_y1re) + 16'(in_r11);
-      base_slope_t_e7[0] <= -13'(in_r11);
-      base_part_t_e7[1]  <= 16'(in_y1im) + (q ? 16'(in_r11) : 16'sd0);
-      base_slope_t_e7[1] <= q ? -13'(in_r11) : 13'sd0;
-    end
-  end
+  // TOP STEP 2 AND CYCLE-0 CANDIDATES
+  assign top_bits_e7 = bits_per_dimension(cfg_e7[5:3]);
+  assign top_bpsk_e7 = (cfg_e7[5:3] == 3'd0);
+  assign fine_now[0] = {fine_high_e7[0], top_step2(remainder_e7[0], r11_e7, r11x3_e7)};
+  assign fine_now[1] = {fine_high_e7[1], top_step2(remainder_e7[1], r11_e7, r11x3_e7)};
+  assign table_now_i = dimension_table(fine_now[0], top_bits_e7, 1'b1);
+  assign table_now_q = dimension_table(fine_now[1], top_bits_e7, !top_bpsk_e7);
 
   // E8 REGISTER
+  // Also the issue-stage context, held until the next tone reaches E8, no
+  // sooner than the tone's last issue cycle has ended.
   always_ff @(posedge clk) begin
+    logic [2:0] shift0;
     logic [2:0] shift1;
-    shift1 = 3'd6 - bits_per_dimension(cfg_e7[5:3]);
+    shift0 = 3'd6 - bits_per_dimension(cfg_e7[2:0]);
+    shift1 = 3'd6 - top_bits_e7;
     if (valid_e7) begin
-      fine_e8[0] <= {fine_high_e7[0], top_step2(remainder_e7[0], r11_e7, 14'(r11_e7) + (14'(r11_e7) << 1))};
-      fine_e8[1] <= {fine_high_e7[1], top_step2(remainder_e7[1], r11_e7, 14'(r11_e7) + (14'(r11_e7) << 1))};
-      r00x3_e8  <= 17'(r00_e7) + (17'(r00_e7) << 1);
-      r00x5_e8  <= 17'(r00_e7) + (17'(r00_e7) << 2);
-      r00x7_e8  <= (17'(r00_e7) << 3) - 17'(r00_e7);
-      r00x9_e8  <= (17'(r00_e7) << 3) + 17'(r00_e7);
-      r00x11_e8 <= (17'(r00_e7) << 3) + (17'(r00_e7) << 1) + 17'(r00_e7);
-      r00x13_e8 <= (17'(r00_e7) << 3) + (17'(r00_e7) << 2) + 17'(r00_e7);
-      r00x15_e8 <= (17'(r00_e7) << 4) - 17'(r00_e7);
-      r00_e8    <= r00_e7;
-      r11x3_e8  <= 14'(r11_e7) + (14'(r11_e7) << 1);
-      r11_e8    <= r11_e7;
-      r01rex3_e8 <= 14'(r01re_e7) + (14'(r01re_e7) <<< 1);
-      r01imx3_e8 <= 14'(r01im_e7) + (14'(r01im_e7) <<< 1);
-      r01re_e8  <= r01re_e7;
-      r01im_e8  <= r01im_e7;
-      base_part_u_e8  <= base_part_u_e7;
-      base_part_t_e8  <= base_part_t_e7;
-      for (int d = 0; d < 2; d++) begin
-        base_slope_u_e8[d] <= 18'($signed(base_slope_u_e7[d])) <<< shift1;
-        base_slope_t_e8[d] <= 18'($signed(base_slope_t_e7[d])) <<< shift1;
+      fine_e8 <= fine_now;
+      top_bits_e8 <= top_bits_e7;
+      top_bpsk_e8 <= top_bpsk_e7;
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        first_cycle_e8[e] <= slot_candidate(e, table_now_i, table_now_q, top_bits_e7, top_bpsk_e7);
       end
-      cfg_e8 <= cfg_e7;
-      first_e8 <= first_e7;
+      for (int d = 0; d < 2; d++) begin
+        base_u[d] <= (22'($signed(base_part_u_e7[d])) <<< 6) + (22'($signed(base_slope_u_e7[d])) <<< shift1);
+        base_t[d] <= (21'($signed(base_part_t_e7[d])) <<< 6) + (21'($signed(base_slope_t_e7[d])) <<< shift1);
+      end
+      ic_multiples[0][0] <= -(16'(r01re_e7) <<< 1);
+      ic_multiples[0][1] <= -(16'(r01rex3_e7) <<< 1);
+      ic_multiples[1][0] <= 16'(r01im_e7) <<< 1;
+      ic_multiples[1][1] <= 16'(r01imx3_e7) <<< 1;
+      ic_multiples[2][0] <= -(16'(r01im_e7) <<< 1);
+      ic_multiples[2][1] <= -(16'(r01imx3_e7) <<< 1);
+      ic_multiples[3][0] <= -(16'(r11_e7) << 1);
+      ic_multiples[3][1] <= -(16'(r11x3_e7) << 1);
+      issue_slice.multiples[0] <= -18'(r00_e7);
+      for (int k = 1; k < 8; k++) begin
+        issue_slice.multiples[k] <= -18'(r00_odd_e7[k-1]);
+      end
+      issue_slice.shifted     <= 18'(r00_e7) << shift0;
+      issue_slice.shifted_neg <= -(18'(r00_e7) << shift0);
+      issue_slice.shift       <= shift0;
+      issue_slice.bpsk        <= (cfg_e7[2:0] == 3'd0);
+      tone_cfg <= cfg_e7;
+      tone_first <= first_e7;
     end
   end
 
-  // CANDIDATE TABLE
-  assign top_bits = bits_per_dimension(cfg_e8[5:3]);
-  assign top_bpsk = (cfg_e8[5:3] == 3'd0);
-  assign table_now_i = dimension_table(fine_e8[0], top_bits, 1'b1);
-  assign table_now_q = dimension_table(fine_e8[1], top_bits, !top_bpsk);
-
-  // E9 CONTEXT REGISTER
-  // Held for the 12 issue cycles of the tone; the next tone loads it no
-  // sooner than 12 cycles later, when the last candidate has left the issue
-  // stage.
+  // E9 TABLE
   always_ff @(posedge clk) begin
     if (valid_e8) begin
-      table_i <= table_now_i;
-      table_q <= table_now_q;
-      top_bits_held <= top_bits;
-      top_bpsk_held <= top_bpsk;
-      for (int d = 0; d < 2; d++) begin
-        base_u[d] <= (22'($signed(base_part_u_e8[d])) <<< 6) + 22'($signed(base_slope_u_e8[d]));
-        base_t[d] <= (21'($signed(base_part_t_e8[d])) <<< 6) + 21'($signed(base_slope_t_e8[d]));
-      end
-      ic_multiples[0][0] <= -(16'(r01re_e8) <<< 1);
-      ic_multiples[0][1] <= -(16'(r01rex3_e8) <<< 1);
-      ic_multiples[1][0] <= 16'(r01im_e8) <<< 1;
-      ic_multiples[1][1] <= 16'(r01imx3_e8) <<< 1;
-      ic_multiples[2][0] <= -(16'(r01im_e8) <<< 1);
-      ic_multiples[2][1] <= -(16'(r01imx3_e8) <<< 1);
-      ic_multiples[3][0] <= -(16'(r11_e8) << 1);
-      ic_multiples[3][1] <= -(16'(r11x3_e8) << 1);
-      stage_slice_multiples[0] <= -18'(r00_e8);
-      stage_slice_multiples[1] <= -18'(r00x3_e8);
-      stage_slice_multiples[2] <= -18'(r00x5_e8);
-      stage_slice_multiples[3] <= -18'(r00x7_e8);
-      stage_slice_multiples[4] <= -18'(r00x9_e8);
-      stage_slice_multiples[5] <= -18'(r00x11_e8);
-      stage_slice_multiples[6] <= -18'(r00x13_e8);
-      stage_slice_multiples[7] <= -18'(r00x15_e8);
-      stage_shifted     <= 18'(r00_e8) << (3'd6 - bits_per_dimension(cfg_e8[2:0]));
-      stage_shifted_neg <= -(18'(r00_e8) << (3'd6 - bits_per_dimension(cfg_e8[2:0])));
-      stage_shift       <= 3'd6 - bits_per_dimension(cfg_e8[2:0]);
-      stage_bpsk        <= (cfg_e8[2:0] == 3'd0);
-      tone_cfg <= cfg_e8;
-      tone_first <= first_e8;
+      table_i <= dimension_table(fine_e8[0], top_bits_e8, 1'b1);
+      table_q <= dimension_table(fine_e8[1], top_bits_e8, !top_bpsk_e8);
+      top_bits_held <= top_bits_e8;
+      top_bpsk_held <= top_bpsk_e8;
     end
   end
 
   // ISSUE CONTROL
+  // The engines' issue registers load cycle 0 at E9 and cycle 11 at E20.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_active <= 1'b0;
+      issuing <= 1'b0;
       cycle <= 4'd0;
     end else if (valid_e8) begin
-      issue_active <= 1'b1;
-      cycle <= 4'd0;
-    end else if (issue_active) begin
-      issue_active <= (cycle != 4'd11);
+      issuing <= 1'b1;
+      cycle <= 4'd1;
+    end else if (issuing) begin
+      issuing <= (cycle != 4'd11);
       cycle <= cycle + 4'd1;
     end
   end
 
-  assign issue_first = issue_active && (cycle == 4'd0);
-  assign issue_last = issue_active && (cycle == 4'd11);
+  assign next_load = valid_e8 | issuing;
+  assign next_first = valid_e8;
+  assign next_last = issuing && (cycle == 4'd11);
 
-  // ISSUE REGISTER
-  // Cycle 0 is taken from the table as it is formed, later cycles from the
-  // held table.
-  assign source_i = valid_e8 ? table_now_i : table_i;
-  assign source_q = valid_e8 ? table_now_q : table_q;
-
-  always_ff @(posedge clk) begin
-    logic [3:0] next_cycle;
-    logic [2:0] bits;
-    logic       bpsk;
+  always_comb begin
     candidate_t candidate;
-    next_cycle = valid_e8 ? 4'd0 : cycle + 4'd1;
-    bits = valid_e8 ? top_bits : top_bits_held;
-    bpsk = valid_e8 ? top_bpsk : top_bpsk_held;
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      candidate = '0;
-      for (int c = 0; c < 12; c++) begin
-        if (next_cycle == 4'(c)) begin
-          candidate = slot_candidate(c * NUM_ENGINES + e, source_i, source_q, bits, bpsk);
+      candidate = first_cycle_e8[e];
+      for (int c = 1; c < 12; c++) begin
+        if (!valid_e8 && cycle == 4'(c)) begin
+          candidate = slot_candidate(c * NUM_ENGINES + e, table_i, table_q, top_bits_held, top_bpsk_held);
         end
       end
-      issue_valid[e] <= candidate.valid;
-      issue_index_i[e] <= candidate.index_i;
-      issue_index_q[e] <= candidate.index_q;
+      next_valid[e] = candidate.valid;
+      next_index_i[e] = candidate.index_i;
+      next_index_q[e] = candidate.index_q;
     end
   end
 
   // STAGE CONTEXT
-  // The engines are in lockstep, so one copy per stage serves them all.
-  // Each copy trails the issue-stage context by its stage's depth.
+  // The engines run in lockstep, so one copy per stage serves them all. Each
+  // copy trails the issue-stage context by its stage's depth.
   always_ff @(posedge clk) begin
-    step_multiples        <= stage_slice_multiples;
-    step_shifted          <= stage_shifted;
-    step_shifted_neg      <= stage_shifted_neg;
-    step_shift            <= stage_shift;
-    step_bpsk             <= stage_bpsk;
-    slice_multiples       <= step_multiples;
-    slice_shifted_r00     <= step_shifted;
-    slice_shifted_r00_neg <= step_shifted_neg;
-    slice_shift           <= step_shift;
-    slice_bpsk            <= step_bpsk;
+    step_slice <= issue_slice;
+    trial_slice <= step_slice;
+    last_slice <= trial_slice;
   end
+
+  assign step_multiples = step_slice.multiples[3:0];
+  assign trial_multiples = trial_slice.multiples[3:0];
+  assign slice_multiples = last_slice.multiples;
+  assign slice_shifted_r00 = last_slice.shifted;
+  assign slice_shifted_r00_neg = last_slice.shifted_neg;
+  assign slice_shift = last_slice.shift;
+  assign slice_bpsk = last_slice.bpsk;
 
 endmodule

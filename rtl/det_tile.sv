@@ -53,19 +53,20 @@ module det_tile #(
   logic signed [11:0]   rotated_r01im;
 
   // candidate issue and stage context
-  logic                                issue_active;
-  logic                                issue_first;
-  logic                                issue_last;
-  logic [NUM_ENGINES-1:0]              issue_valid;
-  logic [NUM_ENGINES-1:0][5:0]         issue_index_i;
-  logic [NUM_ENGINES-1:0][5:0]         issue_index_q;
-  logic signed [1:0][21:0]             base_u;
-  logic signed [1:0][20:0]             base_t;
-  logic signed [3:0][1:0][15:0]        ic_multiples;
-  logic signed [7:0][17:0]             step_multiples;
-  logic signed [7:0][17:0]             slice_multiples;
-  logic signed [17:0]                  slice_shifted_r00;
-  logic signed [17:0]                  slice_shifted_r00_neg;
+  logic                                next_load;
+  logic                                next_first;
+  logic                                next_last;
+  logic [NUM_ENGINES-1:0]              next_valid;
+  logic [NUM_ENGINES-1:0][5:0]         next_index_i;
+  logic [NUM_ENGINES-1:0][5:0]         next_index_q;
+  logic [1:0][21:0]                    base_u;
+  logic [1:0][20:0]                    base_t;
+  logic [3:0][1:0][15:0]               ic_multiples;
+  logic [3:0][17:0]                    step_multiples;
+  logic [3:0][17:0]                    trial_multiples;
+  logic [7:0][17:0]                    slice_multiples;
+  logic [17:0]                         slice_shifted_r00;
+  logic [17:0]                         slice_shifted_r00_neg;
   logic [2:0]                          slice_shift;
   logic                                slice_bpsk;
   logic [21:0]                         held_cfg;
@@ -103,7 +104,7 @@ module det_tile #(
   assign scan_out = 8'd0;
 
   // INPUT RULES
-  // The top keeps these rules; the tile's fixed latency depends on them.
+  // The top keeps these rules, and the fixed latency depends on them.
   always_ff @(posedge clk) begin
     if (!tile_rst_n) begin
       since_tone <= 4'(TONE_SPACING);
@@ -196,16 +197,17 @@ module det_tile #(
     .in_r11                (rotated_r11),
     .in_r01re              (rotated_r01re),
     .in_r01im              (rotated_r01im),
-    .issue_active          (issue_active),
-    .issue_first           (issue_first),
-    .issue_last            (issue_last),
-    .issue_valid           (issue_valid),
-    .issue_index_i         (issue_index_i),
-    .issue_index_q         (issue_index_q),
+    .next_load             (next_load),
+    .next_first            (next_first),
+    .next_last             (next_last),
+    .next_valid            (next_valid),
+    .next_index_i          (next_index_i),
+    .next_index_q          (next_index_q),
     .base_u                (base_u),
     .base_t                (base_t),
     .ic_multiples          (ic_multiples),
     .step_multiples        (step_multiples),
+    .trial_multiples       (trial_multiples),
     .slice_multiples       (slice_multiples),
     .slice_shifted_r00     (slice_shifted_r00),
     .slice_shifted_r00_neg (slice_shifted_r00_neg),
@@ -229,16 +231,17 @@ module det_tile #(
       .clk                   (clk),
       .gated_clk             (engine_clk),
       .rst_n                 (tile_rst_n),
-      .in_active             (issue_active),
-      .in_first              (issue_first),
-      .in_last               (issue_last),
-      .in_valid              (issue_valid[e]),
-      .in_index_i            (issue_index_i[e]),
-      .in_index_q            (issue_index_q[e]),
+      .in_load               (next_load),
+      .in_first              (next_first),
+      .in_last               (next_last),
+      .in_valid              (next_valid[e]),
+      .in_index_i            (next_index_i[e]),
+      .in_index_q            (next_index_q[e]),
       .base_u                (base_u),
       .base_t                (base_t),
       .ic_multiples          (ic_multiples),
       .step_multiples        (step_multiples),
+      .trial_multiples       (trial_multiples),
       .slice_multiples       (slice_multiples),
       .slice_shifted_r00     (slice_shifted_r00),
       .slice_shifted_r00_neg (slice_shifted_r00_neg),

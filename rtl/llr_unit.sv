@@ -160,7 +160,7 @@ module llr_unit (
 
   // E29 OUTPUT REGISTER
   // Field k of a stream with m bits per dimension carries I bit k for k < m
-  // and Q bit k - m for m <= k < 2m; BPSK has its I bit alone.
+  // and Q bit k - m for m <= k < 2m. BPSK has its I bit alone.
   always_ff @(posedge gated_clk) begin
     logic [2:0] code;
     logic [2:0] m;

@@ -3,19 +3,20 @@ module metric_engine (
   input  logic                      clk,
   input  logic                      gated_clk,
   input  logic                      rst_n,
-  input  logic                      in_active,
+  input  logic                      in_load,
   input  logic                      in_first,
   input  logic                      in_last,
   input  logic                      in_valid,
   input  logic [5:0]                in_index_i,
   input  logic [5:0]                in_index_q,
-  input  logic signed [1:0][21:0]   base_u,
-  input  logic signed [1:0][20:0]   base_t,
-  input  logic signed [3:0][1:0][15:0] ic_multiples,
-  input  logic signed [7:0][17:0]   step_multiples,
-  input  logic signed [7:0][17:0]   slice_multiples,
-  input  logic signed [17:0]        slice_shifted_r00,
-  input  logic signed [17:0]        slice_shifted_r00_neg,
+  input  logic [1:0][21:0]          base_u,
+  input  logic [1:0][20:0]          base_t,
+  input  logic [3:0][1:0][15:0]     ic_multiples,
+  input  logic [3:0][17:0]          step_multiples,
+  input  logic [3:0][17:0]          trial_multiples,
+  input  logic [7:0][17:0]          slice_multiples,
+  input  logic [17:0]               slice_shifted_r00,
+  input  logic [17:0]               slice_shifted_r00_neg,
   input  logic [2:0]                slice_shift,
   input  logic                      slice_bpsk,
   output logic                      busy,
@@ -29,7 +30,7 @@ module metric_engine (
   output logic [11:0]               out_bottom_bits
 );
 
-  localparam int STAGES = 5;
+  localparam int STAGES = 6;
 
   typedef logic [6:0][21:0] ic_rows_t;
 
@@ -37,19 +38,25 @@ module metric_engine (
   logic [STAGES-1:0]        first;
   logic [STAGES-1:0]        last;
 
+  logic                     valid_s0;
+  logic [11:0]              top_bits_s0;
+  logic [1:0][21:0]         u_sum_s0;
+  logic [1:0][21:0]         u_carry_s0;
+  logic [1:0][20:0]         t_sum_s0;
+  logic [1:0][20:0]         t_carry_s0;
+
   logic                     valid_s1;
   logic [11:0]              top_bits_s1;
-  logic [1:0][21:0]         u_sum_s1;
-  logic [1:0][21:0]         u_carry_s1;
-  logic [1:0][20:0]         t_sum_s1;
-  logic [1:0][20:0]         t_carry_s1;
+  logic signed [1:0][21:0]  u_s1;
+  logic [1:0][2:0]          fine_high_s1;
+  logic signed [1:0][9:0]   top_residual_s1;
 
   logic                     valid_s2;
   logic [11:0]              top_bits_s2;
   logic [1:0][2:0]          fine_high_s2;
   logic signed [1:0][17:0]  remainder_s2;
   logic signed [1:0][2:0][18:0] trial_s2;
-  logic signed [1:0][9:0]   top_residual_s2;
+  logic [1:0][17:0]         top_square_s2;
 
   logic                     valid_s3;
   logic [11:0]              top_bits_s3;
@@ -106,6 +113,40 @@ module metric_engine (
     return add3(d[0], d[1], v[6]);
   endfunction
 
+  // STEP-1 OFFSETS
+  // -16 r00 i for i = 0 to 7, from the tone's negated odd multiples.
+  function automatic logic [7:0][21:0] step_offsets(input logic [3:0][17:0] multiple);
+    logic [7:0][21:0] result;
+    result[0] = '0;
+    result[1] = 22'($signed(multiple[0])) <<< 4;
+    result[2] = 22'($signed(multiple[0])) <<< 5;
+    result[3] = 22'($signed(multiple[1])) <<< 4;
+    result[4] = 22'($signed(multiple[0])) <<< 6;
+    result[5] = 22'($signed(multiple[2])) <<< 4;
+    result[6] = 22'($signed(multiple[1])) <<< 5;
+    result[7] = 22'($signed(multiple[3])) <<< 4;
+    return result;
+  endfunction
+
+  // LIMITS
+  // A remainder beyond +-2^17 or a trial beyond +-2^18 saturates every
+  // residual formed from it, so the register holds it clamped.
+  function automatic logic [17:0] limit18(input logic signed [21:0] v);
+    if (v[21:17] == 5'b00000 || v[21:17] == 5'b11111) begin
+      return v[17:0];
+    end else begin
+      return v[21] ? 18'h20000 : 18'h1ffff;
+    end
+  endfunction
+
+  function automatic logic [18:0] limit19(input logic signed [21:0] v);
+    if (v[21:18] == 4'b0000 || v[21:18] == 4'b1111) begin
+      return v[18:0];
+    end else begin
+      return v[21] ? 19'h40000 : 19'h3ffff;
+    end
+  endfunction
+
   // RESIDUAL
   // floor(v / 64) saturated to -511 .. 511
   function automatic logic signed [9:0] residual(input logic signed [21:0] v);
@@ -138,9 +179,13 @@ module metric_engine (
   endfunction
 
   // METRIC SUM
+  // The three terms meet in a 3:2 compressor first, so that no partial sum
+  // is shared between metrics and added twice in series.
   function automatic logic [17:0] metric(input logic [18:0] top, input logic [17:0] a, input logic [17:0] b);
-    logic [20:0] total;
-    total = 21'(top) + 21'(a) + 21'(b);
+    logic [1:0][21:0] pair;
+    logic [20:0]      total;
+    pair = add3(22'(top), 22'(a), 22'(b));
+    total = pair[0][20:0] + pair[1][20:0];
     return (total[20:18] != 3'd0) ? 18'h3ffff : total[17:0];
   endfunction
 
@@ -149,7 +194,7 @@ module metric_engine (
     if (!rst_n) begin
       active <= '0;
     end else begin
-      active <= {active[STAGES-2:0], in_active};
+      active <= {active[STAGES-2:0], in_load};
     end
   end
 
@@ -158,14 +203,14 @@ module metric_engine (
     last <= {last[STAGES-2:0], in_last};
   end
 
-  assign busy = in_active | (|active[STAGES-2:0]);
+  assign busy = in_load | (|active[STAGES-2:0]);
   assign out_active = active[STAGES-1];
   assign out_first = first[STAGES-1];
   assign out_last = last[STAGES-1];
 
-  // S1: INTERFERENCE CANCELLATION AND TOP RESIDUAL, CARRY-SAVE
-  // u = 64 y'0 + 64 r00 - R01 a and t = 64 y'1 - r11 a, with the coordinate
-  // offsets folded into the tone's bases.
+  // S0: ISSUE REGISTER, INTERFERENCE CANCELLATION AND TOP RESIDUAL
+  // u = 64 y'0 + 64 r00 - R01 a and t = 64 y'1 - r11 a in carry-save, with
+  // the coordinate offsets folded into the tone's bases.
   always_ff @(posedge gated_clk) begin
     ic_rows_t         rows_i;
     ic_rows_t         rows_q;
@@ -180,81 +225,69 @@ module metric_engine (
     rows_q[6:4] = index_rows(in_index_i, ic_multiples[2]);
     ti = index_rows(in_index_i, ic_multiples[3]);
     tq = index_rows(in_index_q, ic_multiples[3]);
-    {u_carry_s1[0], u_sum_s1[0]} <= reduce7(rows_i);
-    {u_carry_s1[1], u_sum_s1[1]} <= reduce7(rows_q);
+    {u_carry_s0[0], u_sum_s0[0]} <= reduce7(rows_i);
+    {u_carry_s0[1], u_sum_s0[1]} <= reduce7(rows_q);
     pair = add3(22'($signed(base_t[0])), ti[0], ti[1]);
     pair = add3(pair[0], pair[1], ti[2]);
-    t_sum_s1[0] <= pair[0][20:0];
-    t_carry_s1[0] <= pair[1][20:0];
+    t_sum_s0[0] <= pair[0][20:0];
+    t_carry_s0[0] <= pair[1][20:0];
     pair = add3(22'($signed(base_t[1])), tq[0], tq[1]);
     pair = add3(pair[0], pair[1], tq[2]);
-    t_sum_s1[1] <= pair[0][20:0];
-    t_carry_s1[1] <= pair[1][20:0];
-    valid_s1 <= in_valid;
+    t_sum_s0[1] <= pair[0][20:0];
+    t_carry_s0[1] <= pair[1][20:0];
+    valid_s0 <= in_valid;
     for (int p = 0; p < 6; p++) begin
-      top_bits_s1[p] <= in_index_i[5-p] ^ ((p == 0) ? 1'b0 : in_index_i[6-p]);
-      top_bits_s1[6+p] <= in_index_q[5-p] ^ ((p == 0) ? 1'b0 : in_index_q[6-p]);
+      top_bits_s0[p] <= in_index_i[5-p] ^ ((p == 0) ? 1'b0 : in_index_i[6-p]);
+      top_bits_s0[6+p] <= in_index_q[5-p] ^ ((p == 0) ? 1'b0 : in_index_q[6-p]);
     end
   end
 
-  // S2: BOTTOM STEP 1, FINE INDEX BITS 5 TO 3
-  // The differences u - 16 r00 i fall off with i. Trials for bits 5, 4 and 3
-  // are the differences that each bit's decision tested.
+  // S1: BOTTOM STEP 1 DECISION, FINE INDEX BITS 5 TO 3
+  // Only the signs of u - 16 r00 i are formed here. They fall off with i.
   always_ff @(posedge gated_clk) begin
-    logic signed [7:0][21:0] difference;
-    logic signed [7:0][21:0] offset;
-    logic [7:0]  clear;
-    logic [7:0]  pick;
-    logic [2:0]  count;
-    logic signed [17:0] remainder;
-    logic signed [7:0][17:0] limited;
-    logic signed [7:0][18:0] trial;
+    logic [7:0][21:0] offset;
+    logic [7:1]       clear;
+    logic [21:0]      difference;
+    logic [1:0][21:0] pair;
     logic signed [20:0] top_value;
-    offset[0] = '0;
-    offset[1] = 22'($signed(step_multiples[0])) <<< 4;
-    offset[2] = 22'($signed(step_multiples[0])) <<< 5;
-    offset[3] = 22'($signed(step_multiples[1])) <<< 4;
-    offset[4] = 22'($signed(step_multiples[0])) <<< 6;
-    offset[5] = 22'($signed(step_multiples[2])) <<< 4;
-    offset[6] = 22'($signed(step_multiples[1])) <<< 5;
-    offset[7] = 22'($signed(step_multiples[3])) <<< 4;
+    offset = step_offsets(step_multiples);
     for (int d = 0; d < 2; d++) begin
-      for (int i = 0; i < 8; i++) begin
-        difference[i] = u_sum_s1[d] + u_carry_s1[d] + offset[i];
-        if (difference[i][21:17] == 5'b00000 || difference[i][21:17] == 5'b11111) begin
-          limited[i] = difference[i][17:0];
-        end else begin
-          limited[i] = difference[i][21] ? 18'sh20000 : 18'sh1ffff;
-        end
-        if (difference[i][21:18] == 4'b0000 || difference[i][21:18] == 4'b1111) begin
-          trial[i] = difference[i][18:0];
-        end else begin
-          trial[i] = difference[i][21] ? 19'sh40000 : 19'sh3ffff;
-        end
-      end
-      clear[0] = 1'b1;
       for (int i = 1; i < 8; i++) begin
-        clear[i] = ~difference[i][21];
+        pair = add3(u_sum_s0[d], u_carry_s0[d], offset[i]);
+        difference = pair[0] + pair[1];
+        clear[i] = ~difference[21];
       end
-      for (int i = 0; i < 7; i++) begin
-        pick[i] = clear[i] & ~clear[i+1];
-      end
-      pick[7] = clear[7];
-      count[2] = clear[4];
-      count[1] = (clear[2] & ~clear[4]) | clear[6];
-      count[0] = pick[1] | pick[3] | pick[5] | pick[7];
-      remainder = '0;
-      for (int i = 0; i < 8; i++) begin
-        remainder = remainder | (limited[i] & {18{pick[i]}});
-      end
-      fine_high_s2[d] <= count;
-      remainder_s2[d] <= remainder;
-      trial_s2[d][0] <= trial[4];
-      trial_s2[d][1] <= count[2] ? trial[6] : trial[2];
-      trial_s2[d][2] <= trial[{count[2:1], 1'b1}];
-      top_value = t_sum_s1[d] + t_carry_s1[d];
-      top_residual_s2[d] <= residual(22'(top_value));
+      fine_high_s1[d][2] <= clear[4];
+      fine_high_s1[d][1] <= (clear[2] & ~clear[4]) | clear[6];
+      fine_high_s1[d][0] <= (clear[1] & ~clear[2]) | (clear[3] & ~clear[4]) | (clear[5] & ~clear[6]) | clear[7];
+      u_s1[d] <= u_sum_s0[d] + u_carry_s0[d];
+      top_value = t_sum_s0[d] + t_carry_s0[d];
+      top_residual_s1[d] <= residual(22'(top_value));
     end
+    valid_s1 <= valid_s0;
+    top_bits_s1 <= top_bits_s0;
+  end
+
+  // S2: BOTTOM STEP 1 REMAINDER AND TRIALS
+  // The trial of bit j is the difference that bit's decision tested.
+  always_ff @(posedge gated_clk) begin
+    logic [7:0][21:0]   offset;
+    logic signed [21:0] value;
+    logic [2:0]         high;
+    offset = step_offsets(trial_multiples);
+    for (int d = 0; d < 2; d++) begin
+      high = fine_high_s1[d];
+      value = u_s1[d] + offset[high];
+      remainder_s2[d] <= limit18(value);
+      value = u_s1[d] + offset[4];
+      trial_s2[d][0] <= limit19(value);
+      value = u_s1[d] + offset[{high[2], 2'b10}];
+      trial_s2[d][1] <= limit19(value);
+      value = u_s1[d] + offset[{high[2:1], 1'b1}];
+      trial_s2[d][2] <= limit19(value);
+      top_square_s2[d] <= square(top_residual_s1[d]);
+    end
+    fine_high_s2 <= fine_high_s1;
     valid_s2 <= valid_s1;
     top_bits_s2 <= top_bits_s1;
   end
@@ -274,8 +307,7 @@ module metric_engine (
     logic signed [9:0]       res_high;
     logic signed [19:0]      value;
     logic signed [18:0]      high_trial;
-    logic [7:0]  clear;
-    logic [7:0]  pick;
+    logic [7:1]  clear;
     logic [2:0]  low;
     logic [5:0]  fine;
     logic [5:0]  aligned;
@@ -299,19 +331,14 @@ module metric_engine (
         res_c[i] = residual(22'($signed(value_c[i])));
         res_o[i] = residual(22'($signed(value_o[i])));
       end
-      clear[0] = 1'b1;
       for (int i = 1; i < 8; i++) begin
         clear[i] = ~value_c[i][19];
       end
-      for (int i = 0; i < 7; i++) begin
-        pick[i] = clear[i] & ~clear[i+1];
-      end
-      pick[7] = clear[7];
       low[2] = clear[4];
       low[1] = (clear[2] & ~clear[4]) | clear[6];
-      low[0] = pick[1] | pick[3] | pick[5] | pick[7];
+      low[0] = (clear[1] & ~clear[2]) | (clear[3] & ~clear[4]) | (clear[5] & ~clear[6]) | clear[7];
       for (int j = 0; j < 3; j++) begin
-        value = 20'($signed(trial_s2[d][j])) + 20'(fine_high_s2[d][2-j] ? slice_shifted_r00 : slice_shifted_r00_neg);
+        value = 20'($signed(trial_s2[d][j])) + 20'($signed(fine_high_s2[d][2-j] ? slice_shifted_r00 : slice_shifted_r00_neg));
         res_trial[j] = residual(22'(value));
       end
       case (slice_shift)
@@ -319,7 +346,7 @@ module metric_engine (
         3'd4:    begin high_trial = trial_s2[d][1]; high_bit = fine_high_s2[d][1]; end
         default: begin high_trial = trial_s2[d][2]; high_bit = fine_high_s2[d][0]; end
       endcase
-      value = 20'(high_trial) + 20'(high_bit ? slice_shifted_r00_neg : slice_shifted_r00);
+      value = 20'(high_trial) + 20'($signed(high_bit ? slice_shifted_r00_neg : slice_shifted_r00));
       res_high = residual(22'(value));
 
       counter[0] = res_trial[0];
@@ -367,7 +394,7 @@ module metric_engine (
       for (int p = 0; p < 6; p++) begin
         bottom_bits_s3[6*d+p] <= aligned[5-p] ^ ((p == 0) ? 1'b0 : aligned[6-p]);
       end
-      top_square_s3[d] <= square(top_residual_s2[d]);
+      top_square_s3[d] <= top_square_s2[d];
     end
     valid_s3 <= valid_s2;
     top_bits_s3 <= top_bits_s2;

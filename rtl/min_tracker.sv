@@ -30,10 +30,11 @@ module min_tracker #(
   logic [47:0][17:0] reduced;
   logic [47:0][17:0] minimum;
   logic [47:0]       take;
+  logic [NUM_ENGINES-1:0][NUM_ENGINES-1:0] metric_less;
 
   // MINIMUM OVER THE ENGINES
   // Pairwise compares side by side and a one-hot select keep the fan-in to
-  // one compare level for every engine count; ties go to the lower engine.
+  // one compare level for every engine count. Ties go to the lower engine.
   function automatic logic [17:0] engine_minimum(input logic [NUM_ENGINES-1:0][17:0] value);
     logic [NUM_ENGINES-1:0] win;
     logic [17:0]            result;
@@ -73,22 +74,56 @@ module min_tracker #(
 
   // PRE-REDUCTION (E26)
   // Tracker 2h + v holds bit h at value v, h = 12 s + 6 d + p. A top-layer
-  // bit gets the own metric at the candidate's value; a bottom-layer bit
-  // gets it at the bottom ML value and the counter metric at the other.
+  // bit gets the own metric at the candidate's value, so its trackers share
+  // one set of compares between the engines' own metrics. A bottom-layer bit
+  // gets the own metric at the bottom ML value and the counter metric at the
+  // other.
+  always_comb begin
+    for (int a = 0; a < NUM_ENGINES; a++) begin
+      for (int b = 0; b < NUM_ENGINES; b++) begin
+        metric_less[a][b] = (b < a) ? (in_metric[a] < in_metric[b]) : (in_metric[a] <= in_metric[b]);
+      end
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     logic [NUM_ENGINES-1:0][17:0] contribution;
-    for (int h = 0; h < 24; h++) begin
+    logic [NUM_ENGINES-1:0]       eligible;
+    logic [NUM_ENGINES-1:0]       win;
+    logic [17:0]                  best;
+    for (int h = 0; h < 12; h++) begin
       for (int v = 0; v < 2; v++) begin
         for (int e = 0; e < NUM_ENGINES; e++) begin
           if (!in_valid[e]) begin
             contribution[e] = ABSENT;
-          end else if (h >= 12) begin
-            contribution[e] = (in_top_bits[e][h-12] == 1'(v)) ? in_metric[e] : ABSENT;
           end else begin
             contribution[e] = (in_bottom_bits[e][h] == 1'(v)) ? in_metric[e] : in_counter[e][h];
           end
         end
         reduced[2*h+v] <= engine_minimum(contribution);
+      end
+    end
+    for (int h = 12; h < 24; h++) begin
+      for (int v = 0; v < 2; v++) begin
+        for (int e = 0; e < NUM_ENGINES; e++) begin
+          eligible[e] = in_valid[e] && (in_top_bits[e][h-12] == 1'(v));
+        end
+        best = ABSENT;
+        for (int a = 0; a < NUM_ENGINES; a++) begin
+          win[a] = eligible[a];
+          for (int b = 0; b < NUM_ENGINES; b++) begin
+            if (b != a) begin
+              win[a] = win[a] & (!eligible[b] | metric_less[a][b]);
+            end
+          end
+        end
+        if (|eligible) begin
+          best = '0;
+          for (int a = 0; a < NUM_ENGINES; a++) begin
+            best = best | (in_metric[a] & {18{win[a]}});
+          end
+        end
+        reduced[2*h+v] <= best;
       end
     end
   end
