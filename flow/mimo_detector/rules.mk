@@ -1,1 +1,91 @@
-# mimo_detector flow targets
+# MIMO_DETECTOR FLOW
+# ORFS runs from the project's root, so the configuration's relative paths hold. The platform sets
+# DONT_USE_CELLS outright, so the flow's additions go on make's command line: DFFHQx4 has no scan twin.
+THREADS ?= 8
+DET_TILE_VIEWS ?= build/det_tile/views
+MIMO_DETECTOR_BUILD = $(BUILD)/mimo_detector
+MIMO_DETECTOR_RESULTS = $(MIMO_DETECTOR_BUILD)/results
+MIMO_DETECTOR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+MIMO_DETECTOR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/mimo_detector/config.mk \
+	WORK_HOME=$(MIMO_DETECTOR_BUILD) \
+	RESULTS_DIR=$(MIMO_DETECTOR_RESULTS) \
+	LOG_DIR=$(MIMO_DETECTOR_BUILD)/logs \
+	REPORTS_DIR=$(MIMO_DETECTOR_BUILD)/reports \
+	OBJECTS_DIR=$(MIMO_DETECTOR_BUILD)/objects \
+	NUM_CORES=$(THREADS) \
+	DET_TILE_VIEWS=$(DET_TILE_VIEWS) \
+	DONT_USE_CELLS="$(MIMO_DETECTOR_DONT_USE)"
+
+.PHONY: mimo_detector-views mimo_detector-synth mimo_detector-floorplan mimo_detector-place mimo_detector-run \
+	mimo_detector-image mimo_detector-early mimo_detector-check-floorplan check-floorplan check-floorplan-bad
+
+# The partition's views must exist before the top can start.
+mimo_detector-views:
+	@for view in det_tile.lef det_tile_SS.lib det_tile_FF.lib det_tile_TT.lib; do \
+	  test -s $(DET_TILE_VIEWS)/$$view || \
+	    { echo "missing partition view $(DET_TILE_VIEWS)/$$view"; exit 1; }; \
+	done
+
+mimo_detector-synth: mimo_detector-views
+	$(MIMO_DETECTOR_ORFS) synth
+
+mimo_detector-floorplan: mimo_detector-views
+	$(MIMO_DETECTOR_ORFS) floorplan
+
+mimo_detector-place: mimo_detector-views
+	$(MIMO_DETECTOR_ORFS) place
+	$(MIMO_DETECTOR_ORFS) run RUN_SCRIPT=flow/mimo_detector/report_place.tcl
+
+# A script of one's own in the flow's environment, for example RUN_SCRIPT=... make mimo_detector-run
+mimo_detector-run: mimo_detector-views
+	$(MIMO_DETECTOR_ORFS) run RUN_SCRIPT=$(RUN_SCRIPT)
+
+# PICTURE, EARLY SIGN-OFF AND FLOORPLAN CHECKS
+ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
+
+mimo_detector-image:
+	IMAGE_ODB=$(MIMO_DETECTOR_RESULTS)/3_place.odb IMAGE_DEF=$(MIMO_DETECTOR_BUILD)/placed.def \
+	  openroad -no_init -exit flow/mimo_detector/image.tcl
+	rm -f $(MIMO_DETECTOR_BUILD)/placed.png
+	klayout -zz -r flow/mimo_detector/render.py -rd layout_file=$(MIMO_DETECTOR_BUILD)/placed.def \
+	  -rd lefs="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach flavour,R L,$(ASAP7_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(abspath $(DET_TILE_VIEWS))/det_tile.lef" \
+	  -rd out=$(MIMO_DETECTOR_BUILD)/placed.png
+	test -s $(MIMO_DETECTOR_BUILD)/placed.png
+
+mimo_detector-early:
+	signoff run signoff/mimo_detector.toml -j $(THREADS) --early $(MIMO_DETECTOR_RESULTS)/3_place.odb \
+	  --out $(MIMO_DETECTOR_BUILD)/early
+
+FLOORPLAN_CHECK = openroad -python -no_init -exit flow/check_floorplan.py
+
+mimo_detector-check-floorplan:
+	$(FLOORPLAN_CHECK) --level top --settings flow/mimo_detector/config.mk \
+	  --odb $(MIMO_DETECTOR_RESULTS)/3_place.odb
+
+check-floorplan: mimo_detector-check-floorplan
+	$(FLOORPLAN_CHECK) --level partition --settings flow/det_tile/config.mk \
+	  --odb $(BUILD)/det_tile/results/3_place.odb
+
+# Each bad case must fail, and on the items it was made to break.
+check-floorplan-bad:
+	@mkdir -p $(MIMO_DETECTOR_BUILD)
+	$(FLOORPLAN_CHECK) --level top --settings tests/cases/floorplan_bad_top.mk \
+	  --def tests/cases/floorplan_bad_top.def --lef $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+	  --lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef --lef tests/cases/floorplan_bad_tile.lef \
+	  > $(MIMO_DETECTOR_BUILD)/floorplan_bad_top.log 2>&1; test $$? -eq 1
+	@for item in "partition u_tile1" "plain channel:" "plain channels empty" "notch routing blockages" \
+	    "LLR pins" "routing layer setting" "signal wires" "supply wires" "scan ports"; do \
+	  grep -q "^FAIL  $$item" $(MIMO_DETECTOR_BUILD)/floorplan_bad_top.log || \
+	    { echo "bad top case: '$$item' did not fail"; exit 1; }; \
+	done
+	$(FLOORPLAN_CHECK) --level partition --settings tests/cases/floorplan_bad_partition.mk \
+	  --def tests/cases/floorplan_bad_partition.def --lef $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+	  --lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef --lef $(ASAP7_LEF)/fakeram_256x128.lef \
+	  > $(MIMO_DETECTOR_BUILD)/floorplan_bad_partition.log 2>&1; test $$? -eq 1
+	@for item in "utilization setting" "utilization:" "aspect ratio" "pin side" "supply pins" \
+	    "SRAM orientation" "routing layer setting" "scan ports"; do \
+	  grep -q "^FAIL  $$item" $(MIMO_DETECTOR_BUILD)/floorplan_bad_partition.log || \
+	    { echo "bad partition case: '$$item' did not fail"; exit 1; }; \
+	done
+	@echo "check-floorplan-bad: both bad cases failed as intended"

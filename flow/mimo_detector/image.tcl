@@ -1,0 +1,3 @@
+# DEF FOR THE PICTURE
+read_db $::env(IMAGE_ODB)
+write_def $::env(IMAGE_DEF)

@@ -1,0 +1,59 @@
+source flow/mimo_detector/setup.tcl
+
+# PLACEMENT BLOCKAGES
+# The notch and the plain channels have no rows, which keeps the global placer out. Their blockages
+# close them for legalization and every later step.
+create_blockage -region $::notch
+foreach channel $::plain_channels {
+  create_blockage -region $channel
+}
+
+# SPINE AND ROOT GUIDES
+# The spine registers of each tile belong in the spine beside its pair, and the merge and the routing
+# registers at the leg's upper right corner beside the notch, where the spine starts. Registers are
+# found by their hierarchical names, which flat synthesis keeps (with escaped brackets). After global
+# placement each one outside its box is moved to the box's nearest edge, and detailed placement
+# legalizes it there. Placement regions would hold them harder, but the global placer diverges with
+# them on this floorplan and the detailed placer then fences every other cell out of the root corner.
+proc guide {name patterns box} {
+  lassign [lmap value $box {um_to_dbu $value}] x1 y1 x2 y2
+  set count 0
+  set moved 0
+  foreach inst [$::block getInsts] {
+    set plain [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $plain]} {
+        lassign [$inst getLocation] x y
+        set master [$inst getMaster]
+        set new_x [expr {min(max($x, $x1), $x2 - [$master getWidth])}]
+        set new_y [expr {min(max($y, $y1), $y2 - [$master getHeight])}]
+        if {$new_x != $x || $new_y != $y} {
+          $inst setLocation $new_x $new_y
+          incr moved
+        }
+        incr count
+        break
+      }
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 904 "guide $name matches no instance"
+  }
+  puts [format "Guide %s: %d registers, %d moved into (%.2f %.2f) (%.2f %.2f)" $name $count $moved {*}$box]
+}
+
+# The spine boxes stop at the partitions' halo.
+set halo_x $::env(PARTITION_HALO_X)
+set halo_y $::env(PARTITION_HALO_Y)
+set spine_x1 [expr {$::spine_left + $halo_x}]
+set spine_x2 [expr {$::spine_right - $halo_x}]
+guide spine_near {u_spine.g_tile?0?.* u_spine.g_tile?1?.*} [list $spine_x1 \
+  [expr {$::band_bottom + $halo_y}] $spine_x2 [expr {$::band_bottom + $::tile_height - $halo_y}]]
+guide spine_far {u_spine.g_tile?2?.* u_spine.g_tile?3?.*} [list $spine_x1 \
+  [expr {$::far_bottom + $halo_y}] $spine_x2 [expr {$::far_bottom + $::tile_height - $halo_y}]]
+
+set root_width [expr {$::leg_right - $::margin_x - $::tile_width / 2}]
+set root_height [expr {$::band_height / 3}]
+guide root {u_merge.* u_merge_gate* u_obs.route_* u_factor.route_* u_spine.reset_*} [list \
+  [expr {$::leg_right - $root_width}] [expr {$::band_bottom - $root_height}] $::leg_right \
+  [expr {$::band_bottom - $halo_y}]]

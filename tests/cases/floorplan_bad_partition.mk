@@ -1,0 +1,2 @@
+export DET_TILE_UTILIZATION = 60
+export MAX_ROUTING_LAYER    = M7

@@ -1,0 +1,2 @@
+export MAX_ROUTING_LAYER = M8
+export CHANNEL_WIDTH     = 14.04
