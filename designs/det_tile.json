@@ -45,7 +45,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload +case=workload"
+      "+test=workload +case=workload",
+      "+test=stalls +case=stalls +seed=1",
+      "+test=stalls +case=stalls +seed=2",
+      "+test=config +case=config",
+      "+test=reload +case=reload",
+      "+test=short +case=short",
+      "+test=isolated +case=isolated",
+      "+test=extreme +case=extreme",
+      "+test=reset +case=reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_load +case=reset_load",
+      "+test=preoffer +case=preoffer",
+      "+test=preoffer_open +case=preoffer"
     ]
   },
   "spec": "doc/plan.rst",

@@ -15,9 +15,9 @@ First budget table
 For the first closure each side of the edge gets half of the period less the
 setup uncertainty, (941 - 28) / 2 = 456 ps, on every port and in both
 directions. The minimum external delay is 0, so hold at the tile's boundary
-registers is closed against an outside path of zero delay. Inputs are driven
-by ``BUFx4_ASAP7_75t_R`` and outputs carry 10 fF. Delays count from the mean
-clock arrival at the tile's registers.
+registers is closed against an outside path of zero delay. Every input, the
+clock too, is driven by ``BUFx4_ASAP7_75t_R``, and every output carries 10 fF.
+Delays count from the mean clock arrival at the tile's registers.
 
 .. list-table:: Mode ``func`` (941 ps)
    :header-rows: 1

@@ -1,1 +1,111 @@
 # det_tile flow targets
+
+DET_TILE_BUILD   = $(BUILD)/det_tile
+DET_TILE_RESULTS = $(DET_TILE_BUILD)/results
+DET_TILE_REPORTS = $(DET_TILE_BUILD)/reports
+DET_TILE_LOGS    = $(DET_TILE_BUILD)/logs
+DET_TILE_VIEWS   = $(DET_TILE_BUILD)/views
+
+# The platform overwrites DONT_USE_CELLS, so the whole list is given here.
+# DFFHQx4 has no scan twin, so synthesis maps to DFFHQN, which SDFH replaces.
+DET_TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# Synthesis maps to RVT and LVT only. SLVT is left to timing repair, which
+# uses it only where a path needs it, so the share stays within the limit.
+DET_TILE_SYNTH_DONT_USE = $(DET_TILE_DONT_USE) *_ASAP7_75t_SL
+
+DET_TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/det_tile/config.mk \
+	WORK_HOME=$(DET_TILE_BUILD) \
+	RESULTS_DIR=$(DET_TILE_RESULTS) \
+	REPORTS_DIR=$(DET_TILE_REPORTS) \
+	LOG_DIR=$(DET_TILE_LOGS) \
+	OBJECTS_DIR=$(DET_TILE_BUILD)/objects \
+	NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS='$(DET_TILE_DONT_USE)'
+
+# Later stages take the netlist as it stands, so their own DONT_USE_CELLS
+# never starts synthesis again. det_tile-synth does that when the RTL changes.
+DET_TILE_KEEP_SYNTH = -o $(DET_TILE_RESULTS)/1_1_yosys_canonicalize.rtlil \
+	-o $(DET_TILE_RESULTS)/1_2_yosys.v -o $(DET_TILE_RESULTS)/1_2_yosys.sdc
+
+# Sessions of the project's own, on one of the tile's databases.
+DET_TILE_OPENROAD = DET_TILE_BUILD=$(DET_TILE_BUILD) openroad -no_init -exit -threads $(THREADS)
+DET_TILE_GUI = QT_QPA_PLATFORM=offscreen $(DET_TILE_OPENROAD) -gui
+
+DET_TILE_LEF = $(FLOW_HOME)/platforms/asap7/lef
+DET_TILE_LEFS = $(DET_TILE_LEF)/asap7_tech_1x_201209.lef \
+	$(foreach flavour,R L SL,$(DET_TILE_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(DET_TILE_LEF)/fakeram_256x128.lef
+
+.PHONY: det_tile-synth det_tile-floorplan det_tile-place det_tile-congestion \
+	det_tile-abstract det_tile-images det_tile-early det_tile-ci det_tile-checks
+
+# SYNTHESIS
+det_tile-synth:
+	$(DET_TILE_ORFS) synth DONT_USE_CELLS='$(DET_TILE_SYNTH_DONT_USE)'
+	python3 flow/det_tile/synth_cells.py $(DET_TILE_REPORTS)/synth_stat.txt
+	python3 flow/det_tile/vt_share.py $(DET_TILE_RESULTS)/1_2_yosys.v
+
+# FLOORPLAN AND PLACEMENT
+det_tile-floorplan: det_tile-synth
+	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) floorplan
+
+det_tile-place: det_tile-floorplan
+	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) place
+	DET_TILE_ODB=$(DET_TILE_RESULTS)/3_place.odb $(DET_TILE_OPENROAD) flow/det_tile/report_place.tcl \
+	  2>&1 | tee $(DET_TILE_LOGS)/3_7_report.log
+	python3 flow/det_tile/vt_share.py $(DET_TILE_RESULTS)/3_place.v
+
+# Global route of the placed tile, for the congestion over the SRAM column.
+# An error under the GUI does not end the session, so the log is searched.
+det_tile-congestion:
+	DET_TILE_ODB=$(DET_TILE_RESULTS)/3_place.odb $(DET_TILE_GUI) flow/det_tile/congestion.tcl \
+	  2>&1 | tee $(DET_TILE_LOGS)/3_8_congestion.log
+	! grep -n "ERROR" $(DET_TILE_LOGS)/3_8_congestion.log
+	test -s $(DET_TILE_REPORTS)/3_8_congestion_m6.csv
+
+det_tile-images:
+	klayout -zz -r flow/det_tile/render.py -rd layout_file=$(DET_TILE_RESULTS)/3_8_place_grt.def \
+	  -rd lefs="$(DET_TILE_LEFS)" -rd width=800 -rd height=620 -rd out=$(DET_TILE_REPORTS)/det_tile_placed.png
+	klayout -zz -r flow/det_tile/render.py -rd layout_file=$(DET_TILE_RESULTS)/3_8_place_grt.def \
+	  -rd lefs="$(DET_TILE_LEFS)" -rd heatmap=$(DET_TILE_REPORTS)/3_8_congestion_m6.csv \
+	  -rd width=800 -rd height=620 -rd out=$(DET_TILE_REPORTS)/det_tile_congestion.png
+
+# VIEWS FOR THE TOP
+# One session a corner: with several loaded, every view would get the slow
+# corner's clock-to-output.
+det_tile-abstract:
+	mkdir -p $(DET_TILE_VIEWS)
+	for corner in SS FF TT; do \
+	  DET_TILE_ODB=$(DET_TILE_RESULTS)/3_place.odb DET_TILE_CORNER=$$corner \
+	    $(DET_TILE_OPENROAD) flow/det_tile/views.tcl 2>&1 | tee $(DET_TILE_LOGS)/views_$$corner.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+
+# CHECKS
+det_tile-early:
+	signoff run signoff/det_tile.toml --early $(DET_TILE_RESULTS)/3_place.odb
+
+# CI runs the flow through global placement and fails on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or an
+# unconnected supply.
+det_tile-ci: det_tile-synth
+	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) 3_3_place_gp
+	$(MAKE) --no-print-directory det_tile-checks \
+	  DET_TILE_CHECK_ODB=$(DET_TILE_RESULTS)/3_3_place_gp.odb DET_TILE_CHECK_PLACED=0
+
+DET_TILE_CHECK_ODB    ?= $(DET_TILE_RESULTS)/3_place.odb
+DET_TILE_CHECK_PLACED ?= 1
+DET_TILE_CHECK_SDC    ?= constraints/det_tile.sdc constraints/det_tile_func.sdc
+DET_TILE_SHIFT_SDC    ?= constraints/det_tile_shift.sdc
+DET_TILE_CHECK_CASE   ?=
+DET_TILE_CHECK = DET_TILE_ODB=$(DET_TILE_CHECK_ODB) CHECK_CASE=$(DET_TILE_CHECK_CASE) $(DET_TILE_OPENROAD)
+
+det_tile-checks:
+	for sdc in $(DET_TILE_CHECK_SDC); do \
+	  CHECK_SDC=$$sdc $(DET_TILE_CHECK) flow/det_tile/check_constraints.tcl || exit 1; \
+	done
+	CHECK_SDC=$(DET_TILE_SHIFT_SDC) CHECK_ENDPOINTS=0 $(DET_TILE_CHECK) flow/det_tile/check_constraints.tcl
+	$(DET_TILE_CHECK) flow/det_tile/check_macros.tcl
+	CHECK_PLACED=$(DET_TILE_CHECK_PLACED) $(DET_TILE_CHECK) flow/det_tile/check_supply.tcl

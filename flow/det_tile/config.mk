@@ -1,0 +1,59 @@
+export DESIGN_NAME = det_tile
+export PLATFORM    = asap7
+
+# SOURCES
+DET_TILE_MODULES = clock_gate sram_256x128 tile_ingress factor_store rotation_unit \
+                   candidate_gen metric_engine min_tracker llr_unit det_tile
+export VERILOG_FILES       = $(foreach module,$(DET_TILE_MODULES),rtl/$(module).sv)
+export SYNTH_HDL_FRONTEND  = slang
+export SDC_FILE            = constraints/det_tile.sdc
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# CORNERS
+# The stock flow repairs one corner, so both are loaded. The SRAM has only a
+# typical view, which serves every corner under the SDC's 10% derate.
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# RVT comes first, so flops, ties and clock buffers are RVT. Synthesis maps
+# to RVT and LVT only (rules.mk), and timing repair may add SLVT.
+export ASAP7_USE_VT            = RVT LVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS  = 941
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# FLOORPLAN
+# The outline, the SRAM column and the pin groups are set by the scripts below.
+export PRE_FLOORPLAN_TCL    = flow/det_tile/floorplan_outline.tcl
+export POST_FLOORPLAN_TCL   = flow/det_tile/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = flow/det_tile/floorplan_macros.tcl
+export PRE_IO_PLACEMENT_TCL = flow/det_tile/floorplan_pins.tcl
+export PDN_TCL              = flow/det_tile/pdn.tcl
+export DET_TILE_UTILIZATION = 53
+export DET_TILE_ASPECT      = 1.3
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.58
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = flow/det_tile/place_connect.tcl
+export POST_RESIZE_TCL        = flow/det_tile/place_repair.tcl
+export POST_DETAIL_PLACE_TCL  = flow/det_tile/place_connect.tcl
+export HOLD_SLACK_MARGIN      = 10
+
+# ROUTING
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
