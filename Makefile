@@ -4,7 +4,7 @@ BUILD ?= build
 THREADS ?= 8
 export BUILD THREADS
 
-.PHONY: all model cases sim lint early ci-flow signoff clean
+.PHONY: all model cases test clean
 
 all: cases
 
@@ -14,6 +14,10 @@ model:
 
 cases:
 	python3 model/make_cases.py --out tests/cases
+
+# LANDING CHECKS
+test:
+	bash tests/ci.sh
 
 # PER-BLOCK FLOWS
 include flow/det_tile/rules.mk

@@ -75,10 +75,12 @@ det_tile-images:
 # VIEWS FOR THE TOP
 # One session a corner: with several loaded, every view would get the slow
 # corner's clock-to-output.
+DET_TILE_VIEW_ODB ?= $(DET_TILE_RESULTS)/3_place.odb
+
 det_tile-abstract:
 	mkdir -p $(DET_TILE_VIEWS)
 	for corner in SS FF TT; do \
-	  DET_TILE_ODB=$(DET_TILE_RESULTS)/3_place.odb DET_TILE_CORNER=$$corner \
+	  DET_TILE_ODB=$(DET_TILE_VIEW_ODB) DET_TILE_CORNER=$$corner \
 	    $(DET_TILE_OPENROAD) flow/det_tile/views.tcl 2>&1 | tee $(DET_TILE_LOGS)/views_$$corner.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
