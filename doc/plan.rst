@@ -530,12 +530,15 @@ Sizes and margins
    * - Factor words per tile
      - 3920 / 4
      - 980 of 1024
-   * - Partition area
+   * - Partition area (planned)
      - 25,000 cells x 0.12 um2 + 4 x 1404 um2, at 53%
      - about 16,300 um2
-   * - Partition outline
-     - 16,300 um2 at about 1.3:1
-     - about 146 x 112 um
+   * - Partition area (built)
+     - 14,009 um2 of cells + 5,618 um2 of SRAM, at 53%
+     - 37,033 um2
+   * - Partition outline (built)
+     - 37,033 um2 at 1.3:1, on the 0.432 x 0.27 um grid
+     - 219.5 x 168.8 um core
    * - Partition pins
      - 387 on a 112 um edge
      - 0.29 um per pin, on M4 and M6
@@ -544,7 +547,21 @@ Sizes and margins
      - half of 84 um
    * - Top outline
      - two partitions and the spine wide, the band and the leg tall
-     - about 316 x 472 um, notch about 23%
+     - 464.0 x 705.5 um with the built partition, notch 23.5%
+
+Size and NUM_ENGINES
+--------------------
+
+The first synthesis of the complete partition gave 107,616 cells at
+``NUM_ENGINES`` = 2, and the synthesis behind the placed partition gave
+113,209. The metric engines take 41,456 cells, the LLR unit 26,792, the
+trackers 16,320, the rotation 10,864 (5,355 since it shares its multipliers
+over two cycles) and the candidate generator 10,072. Unit synthesis of the
+whole partition gave 131,921 cells at 3 engines and 158,584 at 4. The count
+nearest the planned 25,000 is therefore at 2, which is the value set. The
+planned figure assumed about 13 cells per metric, where the exact metrics,
+slicing and squares of the detection rule need several hundred per engine and
+cycle. The top's own logic is 13,603 cells at synthesis.
 
 Test
 ----

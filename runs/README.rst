@@ -1,0 +1,55 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is at
+SS with 5% OCV and 28 ps setup uncertainty, hold at FF, ideal clocks before
+the clock tree. DRC is not counted before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - det_tile 1 (RTL of 17:28, first synthesis)
+     - global route
+     - -21.7
+     - -2,175
+     - +3.5
+     - 0
+     - not run
+     - 218.2 x 167.7 um core, 58%
+     - det_tile_synth_cells.rst, det_tile_place.rst
+   * - det_tile 2 (commit 650fb43 core)
+     - global route, views
+     - -23.5
+     - -3,844
+     - +3.1
+     - 0
+     - not run
+     - 219.5 x 168.8 um core, 58%
+     - det_tile_place.rst, det_tile_checks.rst
+   * - mimo_detector with placeholder views
+     - placement
+     - see record
+     - see record
+     -
+     -
+     - not run
+     -
+     - mimo_detector_place.rst
+   * - mimo_detector with the views of det_tile 2
+     - placement
+     - +19.0
+     - 0
+     - -2.1
+     - not run
+     - not run
+     - 464.0 x 705.5 um die, 15,954 cells
+     - mimo_detector_synth.rst, mimo_detector_place.rst
