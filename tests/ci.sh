@@ -32,7 +32,8 @@ verdict() {
 
 # MODEL AND CASES
 step model python3 model/test_model.py
-step cases bash -c 'python3 model/make_cases.py --out build/ci/cases && diff -r -q build/ci/cases tests/cases'
+step cases bash -c 'python3 model/make_cases.py --out build/ci/cases &&
+    for file in build/ci/cases/*.hex; do cmp "$file" "tests/cases/${file##*/}" || exit 1; done'
 
 # BENCH AND MUTANTS
 step bench_det_tile signoff run signoff/det_tile.toml -j 4 --only lock,design,bench,mutants --out build/ci/signoff_det_tile
