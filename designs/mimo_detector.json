@@ -61,7 +61,8 @@
   "spec": "doc/plan.rst",
   "model": "model/detector.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "det_tile"
   ],
   "platform": "asap7",
   "flow": {
