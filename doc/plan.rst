@@ -436,8 +436,8 @@ return path, so the top always leaves reset last. ``obs_ready`` and
 ``fac_ready`` stay low until then. The ready outputs and ``llr_valid`` are low
 from the first edge at which ``rst_n`` is sampled low, and a transfer at that
 edge is void, so no word from before the reset is transferred from the second
-edge after ``rst_n`` falls. The ready outputs can first rise at the twelfth edge after the
-first edge that samples ``rst_n`` high.
+edge after ``rst_n`` falls. Counting the first edge that samples ``rst_n`` high as edge 1, the ready
+outputs can first rise at edge 13.
 
 The minimum ``rst_n`` pulse is 2 cycles of ``clk``. SRAM contents survive a
 reset but are undefined after it: a tone's LLRs are defined only if its factor

@@ -14,7 +14,7 @@ module mimo_detector_tb;
   localparam int FFT_INTERVAL   = 3;
   localparam int FFT_DEPTH      = 8;
   localparam int RESET_CYCLES   = 2;
-  localparam int RELEASE_QUIET  = 3;
+  localparam int RELEASE_EDGES  = 12;
   localparam int LOAD_START_LIMIT = 32;
   localparam int PROGRESS_LIMIT = 1500;
   localparam int TAIL_CYCLES    = 200;
@@ -214,8 +214,10 @@ module mimo_detector_tb;
   logic [143:0] held_data = '0;
   logic    held_first = 1'b0;
   longint  last_ready_low = -1;
+  longint  last_llr_transfer = -1;
   int      latency_max = 0;
   int      latency_tones = 0;
+  int      latency_fixed = -1;
   int      hold_state = 0;
   int      sink_left = 0;
   bit      sink_level = 1'b1;
@@ -546,8 +548,8 @@ module mimo_detector_tb;
 
   // RESET WINDOW
   // A pulse asserts the synchronizer at once, so both ready outputs must be low from the second edge that sees
-  // rst_n low. They stay low for at least the three edges after it rises: two synchronizer stages and the ready
-  // register itself.
+  // rst_n low. They can first rise at the twelfth edge after the first edge that samples rst_n high, and the bench
+  // sees that edge's outputs at the edge after it.
   task check_reset_window();
     if (!rst_n) begin
       low_edges++;
@@ -563,7 +565,7 @@ module mimo_detector_tb;
       return;
     if (!rst_n && low_edges >= 2 && (obs_ready || fac_ready))
       fail($sformatf("obs_ready %0d fac_ready %0d in edge %0d of rst_n low", obs_ready, fac_ready, low_edges));
-    if (rst_n && had_reset && high_edges <= RELEASE_QUIET && (obs_ready || fac_ready))
+    if (rst_n && had_reset && high_edges <= RELEASE_EDGES + 1 && (obs_ready || fac_ready))
       fail($sformatf("obs_ready %0d fac_ready %0d in edge %0d after rst_n rose", obs_ready, fac_ready, high_edges));
   endtask
 
@@ -689,6 +691,18 @@ module mimo_detector_tb;
         return;
       end
     end
+
+    // The latency is the same for every tone. Words queued behind a stall leave late, so only tones accepted
+    // LATENCY_LIMIT cycles after llr_ready was last low are compared.
+    if (last_ready_low < record_cycle[slot] - LATENCY_LIMIT) begin
+      if (latency_fixed < 0)
+        latency_fixed = latency;
+      if (latency != latency_fixed) begin
+        fail($sformatf("tone %0d (word %0d of segment %0d) latency %0d cycles, earlier tones %0d", record_tone[slot],
+                       word_index, segment, latency, latency_fixed));
+        return;
+      end
+    end
     tile_count[record_tile[slot]]--;
     record_head++;
     word_index++;
@@ -733,6 +747,12 @@ module mimo_detector_tb;
     held_valid = rst_n && llr_valid && !llr_ready;
     held_data = llr_data;
     held_first = llr_first;
+
+    // no word right after a transfer
+    if (rst_n && llr_valid && last_llr_transfer == cycle - 1)
+      fail("llr_valid high in the cycle after a transfer");
+    if (llr_transfer)
+      last_llr_transfer = cycle;
 
     // load accepted while the LLR port is held
     if (load_first_waiting && fac_busy && fac_valid && !fac_transfer &&
