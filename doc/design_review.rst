@@ -87,8 +87,8 @@ First review
      - The SRAMs stand one behind another at the far end with about 6 um
        channels, and the M6 straps over them keep a pitch of at least
        4.32 um.
-     - the partition's global route: no overflow on M2 to M6, and 371 nets
-       over the innermost SRAM on M6 (68% of its tracks used), with the
+     - the partition's global route: no overflow on M2 to M6, and 409 nets
+       over the innermost SRAM on M6 (31% of its tracks), run 3, with the
        congestion map in runs/det_tile_congestion.png
 
 Second review

@@ -534,11 +534,11 @@ Sizes and margins
      - 25,000 cells x 0.12 um2 + 4 x 1404 um2, at 53%
      - about 16,300 um2
    * - Partition area (built)
-     - 14,009 um2 of cells + 5,618 um2 of SRAM, at 53%
-     - 37,033 um2
+     - 13,417 um2 of cells + 5,618 um2 of SRAM, at 53%
+     - 35,940 um2
    * - Partition outline (built)
-     - 37,033 um2 at 1.3:1, on the 0.432 x 0.27 um grid
-     - 219.5 x 168.8 um core
+     - 35,940 um2 at 1.3:1, on the 0.432 x 0.27 um grid
+     - 216.4 x 166.1 um core
    * - Partition pins
      - 387 on a 112 um edge
      - 0.29 um per pin, on M4 and M6
@@ -553,8 +553,8 @@ Size and NUM_ENGINES
 --------------------
 
 The first synthesis of the complete partition gave 107,616 cells at
-``NUM_ENGINES`` = 2, and the synthesis behind the placed partition gave
-113,209. The metric engines take 41,456 cells, the LLR unit 26,792, the
+``NUM_ENGINES`` = 2, and the synthesis behind the placed partition of the
+current RTL gave 107,948. The metric engines take 41,456 cells, the LLR unit 26,792, the
 trackers 16,320, the rotation 10,864 (5,355 since it shares its multipliers
 over two cycles) and the candidate generator 10,072. Unit synthesis of the
 whole partition gave 131,921 cells at 3 engines and 158,584 at 4. The count

@@ -53,3 +53,21 @@ the clock tree. DRC is not counted before routing.
      - not run
      - 464.0 x 705.5 um die, 15,954 cells
      - mimo_detector_synth.rst, mimo_detector_place.rst
+   * - det_tile 3 (commit 9ad121b)
+     - global route, views
+     - -42.6
+     - -17,870
+     - +3.2 (SS)
+     - 0
+     - not run
+     - 216.4 x 166.1 um core, 58%
+     - det_tile_run3.rst
+   * - mimo_detector with the views of det_tile 3
+     - placement
+     - -83.3
+     - -83.3
+     - -3.3
+     - not run
+     - not run
+     - 15,954 cells, notch 23.4%
+     - mimo_detector_run3.rst

@@ -56,6 +56,22 @@ parasitics, in the flow's SDC.
      - +13.8 / +3.1
      - 0
      - 4.3%
+   * - 3
+     - 107,948
+     - 125,035
+     - 216.432 x 166.050
+     - 58%
+     - -42.6
+     - -17,870
+     - see below
+     - see below
+     - 4.3%
+
+Run 3 is on commit 9ad121b, with the four-stage rotation and the current
+detection core, on 6 threads in 28 minutes to detailed placement. Its worst
+paths stay inside metric_engine (the first stage from ``u_sum_s0`` to
+``fine_high_s1``), 19 ps worse than run 2, still inside the -47 ps target.
+Its congestion, views and early sign-off figures are in det_tile_run3.rst.
 
 Placed cells exclude 5,238 taps and end caps and include the 8,663 tie cells
 that hold the scan inputs low until the chains are stitched. The target at

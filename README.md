@@ -17,24 +17,26 @@ clock trees, routing, GDS and the full sign-off runs are the next work.
 
 ## Targets and results
 
-Figures come from commit `FIGURES_COMMIT` unless the run record says
-otherwise. Placed timing is at SS (0.63 V, 100 C) with 5% OCV, 28 ps setup
+Figures come from commit 9ad121b (partition run 3 and top run 3) unless
+the run record says otherwise. Placed timing is at SS (0.63 V, 100 C) with 5% OCV, 28 ps setup
 uncertainty, scan flops and clock gates, before clock tree synthesis.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Clock, partition placed | WNS >= -47 ps at 941 ps | -23.5 ps (TNS -3.84 ns) | runs/det_tile_place.rst |
-| Clock, top placed | WNS >= -47 ps at 941 ps | +19.0 ps (TNS 0) | runs/mimo_detector_place.rst |
+| Clock, partition placed | WNS >= -47 ps at 941 ps | -42.6 ps (TNS -17.9 ns) | runs/det_tile_run3.rst |
+| Clock, top placed | WNS >= -47 ps at 941 ps | -83.3 ps on one path, all other endpoints met (+19.0 ps on the earlier partition views) | runs/mimo_detector_run3.rst |
 | Throughput | >= 354 M tones/s | 354.23 M tones/s | bench run `workload` |
 | Latency | <= 48 cycles | 38 cycles, every run | all twelve bench runs |
-| SLVT share, partition | <= 28% of cells | 4.3% at placement | flow/det_tile/vt_share.py |
-| Partition cells | about 25,000 | 113,209 at synthesis, 129,633 placed (8,663 of them scan tie cells) | runs/det_tile_place.rst |
+| SLVT share, partition | <= 28% of cells | 4.3% at placement | runs/det_tile_run3.rst |
+| Global route over the SRAM row | no overflow | 0 overflow, 409 nets over the inner SRAM | runs/det_tile_run3.rst |
+| Mutants | 26 of 30, 14 of 20 control | partition 26 and 17, top met | `make test` |
+| Partition cells | about 25,000 | 107,948 at synthesis, 125,035 placed (8,391 of them scan tie cells) | runs/det_tile_run3.rst |
 | Top cells (own logic) | about 12,000 | 13,603 at synthesis, 15,954 placed | runs/mimo_detector_synth.rst |
-| Partition outline | 1:1 to 1.5:1, 53% start | 219.9 x 169.8 um, 1.30:1, 58% placed | runs/det_tile_place.rst |
-| Plain channel | <= 12 um | 10.8 um | flow/check_floorplan.py |
-| Notch | about 23% of the box | 23.5% | flow/check_floorplan.py |
+| Partition outline | 1:1 to 1.5:1, 53% start | 216.4 x 166.1 um core, 1.30:1, 58% placed | runs/det_tile_run3.rst |
+| Plain channel | <= 12 um | 10.8 um, empty | runs/mimo_detector_run3.rst |
+| Notch | about 23% of the box | 23.4% | runs/mimo_detector_run3.rst |
 | Static IR drop | 1% + 2% | not run yet | |
-| Hold at FF, flat timing, port budgets | slack >= 0 | not run yet (placed top: -2.1 ps at FF before repair) | |
+| Hold at FF, flat timing, port budgets | slack >= 0 | not run yet (placed top: -3.3 ps at FF before any hold repair) | |
 
 ## Closed and open
 
@@ -48,11 +50,12 @@ Closed in this state:
   through `signoff run --only lock,design,bench`.
 - Constraints by mode at both levels, the first budget table in
   doc/budgets.rst.
-- Both levels synthesized and placed within the placed timing target.
+- Both levels synthesized and placed at full size; the partition within the
+  placed timing target.
 
 Open:
 
-- The partition is 4.2 times the planned cell count (see the run record). It
+- The partition is 4.3 times the planned cell count (see the run record). It
   is over the sign-off size bar of 1.5 times the specification's 50,000 cells,
   and this stands in signoff/pending. The LLR unit's 24 parallel scale
   multipliers (26,792 cells) are the next reduction: a version that shares six
@@ -61,7 +64,13 @@ Open:
   signoff/pending for the current figure.
 - Scan chain stitching, clock trees, routing, GDS, views from the routed
   partition, flat timing, power and IR drop, coverage and RTL freeze.
-- Top hold at FF (-2.1 ps before any repair) on input port registers.
+- The top's placed setup misses by 83.3 ps on one path, from `fac_first`
+  into `u_factor.port_valid`, whose register stands at the end of a long wire
+  with a 786 ps slew. Every other endpoint meets setup. It stands in
+  signoff/pending.
+- Top hold at FF (-3.3 ps before any repair) on input port registers.
+- CI takes about 50 minutes against an aim of 20, most of it the partition's
+  synthesis and global placement (21 minutes) and the two mutant runs.
 
 ## Building and testing
 
