@@ -69,5 +69,5 @@ the clock tree. DRC is not counted before routing.
      - -3.3
      - not run
      - not run
-     - 15,954 cells, notch 23.4%
+     - 149,635 um2 design area, notch 23.4%
      - mimo_detector_run3.rst
