@@ -48,12 +48,23 @@ export IO_PLACER_V          = M5
 export PLACE_DENSITY          = 0.58
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = flow/det_tile/place_connect.tcl
+export POST_GLOBAL_PLACE_TCL  = flow/det_tile/place_scan.tcl
 export POST_RESIZE_TCL        = flow/det_tile/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = flow/det_tile/place_connect.tcl
+
+# CLOCK TREE
+# LVT buffers on M5 and above. Timing is repaired in cts_post.tcl, once the
+# SDC has set the port budgets against the built tree.
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL            = flow/det_tile/cts_pre.tcl
+export POST_CTS_TCL           = flow/det_tile/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export DET_TILE_FLOW_SDC      = constraints/det_tile.sdc
 export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M6
+export SKIP_REPORT_METRICS   = 1

@@ -39,7 +39,8 @@ DET_TILE_LEFS = $(DET_TILE_LEF)/asap7_tech_1x_201209.lef \
 	$(DET_TILE_LEF)/fakeram_256x128.lef
 
 .PHONY: det_tile-synth det_tile-floorplan det_tile-place det_tile-congestion \
-	det_tile-abstract det_tile-images det_tile-early det_tile-ci det_tile-checks
+	det_tile-abstract det_tile-images det_tile-early det_tile-ci det_tile-checks \
+	det_tile-cts det_tile-route det_tile-gds
 
 # SYNTHESIS
 det_tile-synth:
@@ -56,6 +57,17 @@ det_tile-place: det_tile-floorplan
 	DET_TILE_ODB=$(DET_TILE_RESULTS)/3_place.odb $(DET_TILE_OPENROAD) flow/det_tile/report_place.tcl \
 	  2>&1 | tee $(DET_TILE_LOGS)/3_7_report.log
 	python3 flow/det_tile/vt_share.py $(DET_TILE_RESULTS)/3_place.v
+
+# CLOCK TREE, ROUTING, FILL AND GDS
+# Each takes the database of the stage before as it stands.
+det_tile-cts:
+	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) cts
+
+det_tile-route:
+	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) route
+
+det_tile-gds:
+	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) finish
 
 # Global route of the placed tile, for the congestion over the SRAM column.
 # An error under the GUI does not end the session, so the log is searched.
