@@ -23,5 +23,9 @@ test:
 include flow/det_tile/rules.mk
 include flow/mimo_detector/rules.mk
 
+# OWN CHECKS AND COVERAGE
+include flow/checks.mk
+include tests/coverage.mk
+
 clean:
 	rm -rf $(BUILD)/det_tile $(BUILD)/mimo_detector $(BUILD)/signoff

@@ -5,7 +5,10 @@ The subsystem has one clock, ``clk``, and one reset, ``rst_n``. Every data
 interface is valid/ready: a word moves at a rising edge of ``clk`` where both
 ``valid`` and ``ready`` are high. A source holds its word and ``valid`` until
 the transfer. All ``ready`` and ``valid`` outputs of ``mimo_detector`` come
-straight from flip-flops. Number formats and word layouts are defined in the
+straight from flip-flops. ``llr_first`` and ``llr_data`` describe the word
+offered and hold a meaning only while ``llr_valid`` is high. From the first
+edge after reset ends, ``obs_ready``, ``fac_ready`` and ``llr_valid`` are
+never unknown. Number formats and word layouts are defined in the
 plan (sections Number formats and Word layouts).
 
 Top level ``mimo_detector``

@@ -135,8 +135,8 @@ def check_layers(report, block, level, settings):
                 opcode = decoder.next()
                 if opcode == odb.dbWireDecoder.END_DECODE:
                     break
-                layer = decoder.getLayer() if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION,
-                                                         odb.dbWireDecoder.SHORT) else None
+                # The decoder's layer follows each via, so a path that climbs without a NEW is seen too
+                layer = decoder.getLayer()
                 if layer is not None and layer.getType() == "ROUTING":
                     highest_signal = max(highest_signal, layer_number(layer.getName()))
     for bterm in block.getBTerms():
@@ -338,6 +338,8 @@ def main():
     parser.add_argument("--odb")
     parser.add_argument("--def", dest="deffile")
     parser.add_argument("--lef", action="append", default=[], help="technology first; with --def")
+    parser.add_argument("--stage", choices=("placed", "final"), default="placed",
+                        help="final leaves the layer items to sign-off's routing check")
     args = parser.parse_args()
     if bool(args.odb) == bool(args.deffile):
         parser.error("give either --odb or --def")
@@ -346,12 +348,13 @@ def main():
     try:
         settings = read_settings(args.settings)
         db, block = read_design(args)
-        print(f"Floorplan check of {block.getName()} ({args.level}) from {args.odb or args.deffile}")
+        print(f"Floorplan check of {block.getName()} ({args.level}, {args.stage}) from {args.odb or args.deffile}")
         if args.level == "partition":
             check_partition(report, block, settings)
         else:
             check_top(report, block, settings)
-        check_layers(report, block, args.level, settings)
+        if args.stage == "placed":
+            check_layers(report, block, args.level, settings)
         check_scan(report, block)
     except Exception as error:
         print(f"FAIL  unreadable input: {error}")

@@ -1,0 +1,2 @@
+export MAX_ROUTING_LAYER = M7
+export CHANNEL_WIDTH     = 10.8
