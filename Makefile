@@ -25,6 +25,7 @@ include flow/mimo_detector/rules.mk
 
 # OWN CHECKS AND COVERAGE
 include flow/checks.mk
+include flow/scan.mk
 include tests/coverage.mk
 
 clean:
