@@ -6,3 +6,9 @@ source constraints/det_tile_clock.sdc
 # hold on the shift paths behind the clock gates is timed and repaired too.
 
 source constraints/det_tile_ports.sdc
+
+# scan_en and test_mode change only between the functional and shift modes,
+# never within one, so their setup to the clock gates' test enables is not
+# timed at 941 ps here. Sign-off holds both constant in each mode, and their
+# hold checks stay.
+set_false_path -setup -from [get_ports {scan_en test_mode}]

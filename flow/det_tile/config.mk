@@ -67,4 +67,5 @@ export SETUP_SLACK_MARGIN     = 0
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M6
+export PRE_GLOBAL_ROUTE_TCL  = flow/det_tile/grt_pre.tcl
 export SKIP_REPORT_METRICS   = 1
