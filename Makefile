@@ -26,6 +26,7 @@ include flow/mimo_detector/rules.mk
 # OWN CHECKS AND COVERAGE
 include flow/checks.mk
 include flow/scan.mk
+include flow/flat.mk
 include tests/coverage.mk
 
 clean:

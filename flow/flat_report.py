@@ -1,0 +1,240 @@
+import argparse
+import csv
+import os
+import re
+import sys
+
+TILES = {"u_tile0": "near, R0", "u_tile1": "near, MY", "u_tile2": "far, R0", "u_tile3": "far, MY"}
+GROUPS = [("Tones", re.compile(r"^tone_")),
+          ("Factors", re.compile(r"^fac_")),
+          ("LLRs", re.compile(r"^llr_")),
+          ("Reset and test", re.compile(r"^(rst_n|scan_en|test_mode|scan_in\[\d+\])$")),
+          ("Scan outputs", re.compile(r"^scan_out\[\d+\]$"))]
+HEADER = ["mode", "corner", "instance", "port", "direction", "status", "budget_max_ps", "external_max_ps",
+          "margin_max_ps", "budget_min_ps", "external_min_ps", "margin_min_ps"]
+STATUSES = ("timed", "untimed", "unconnected")
+NUMBERS = ["period_ps", "wns_ps", "tns_ps", "whs_ps", "hold_tns_ps", "clock_mean_top_ps", "elapsed_s"] + \
+          [f"clock_mean_{tile}_ps" for tile in TILES] + [f"ports_{status}" for status in STATUSES]
+STAGES = {"place": "placed databases, parasitics estimated from placement, ideal clocks",
+          "final": "routed databases, extracted parasitics, propagated clocks"}
+
+
+def number(text, where):
+    try:
+        return float(text)
+    except ValueError:
+        raise RuntimeError(f"{where}: '{text}' is not a number")
+
+
+def read_pairs(path, names):
+    if not os.path.isfile(path):
+        raise RuntimeError(f"{path} is missing")
+    pairs = {}
+    with open(path) as handle:
+        for count, line in enumerate(handle, 1):
+            match = re.match(r"^(\w+) ?(.*)$", line.rstrip("\n"))
+            if not match:
+                raise RuntimeError(f"{path} line {count} not understood: {line.strip()}")
+            pairs[match.group(1)] = match.group(2)
+    for name in names:
+        if name not in pairs:
+            raise RuntimeError(f"{path} has no {name}")
+        pairs[name] = number(pairs[name], f"{path} {name}")
+    return pairs
+
+
+def group_of(port):
+    for name, pattern in GROUPS:
+        if pattern.match(port):
+            return name
+    raise RuntimeError(f"port {port} belongs to no group")
+
+
+def read_ports(path, mode, corner, summary):
+    if not os.path.isfile(path):
+        raise RuntimeError(f"{path} is missing")
+    rows = []
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle)
+        if next(reader, None) != HEADER:
+            raise RuntimeError(f"{path} has an unknown header")
+        for row in reader:
+            where = f"{path} line {reader.line_num}"
+            if len(row) != len(HEADER):
+                raise RuntimeError(f"{where} has {len(row)} fields")
+            entry = dict(zip(HEADER, row))
+            if (entry["mode"], entry["corner"]) != (mode, corner) or entry["instance"] not in TILES \
+                    or entry["direction"] not in ("input", "output") or entry["status"] not in STATUSES:
+                raise RuntimeError(f"{where} not understood: {','.join(row)}")
+            for name in ("budget_max_ps", "budget_min_ps"):
+                entry[name] = number(entry[name], where)
+            measured = ("external_max_ps", "margin_max_ps", "external_min_ps", "margin_min_ps")
+            if entry["status"] == "timed":
+                for name in measured:
+                    entry[name] = number(entry[name], where)
+                if abs(entry["budget_max_ps"] - entry["external_max_ps"] - entry["margin_max_ps"]) > 0.15 \
+                        or abs(entry["external_min_ps"] - entry["budget_min_ps"] - entry["margin_min_ps"]) > 0.15:
+                    raise RuntimeError(f"{where}: margins do not add up")
+            elif any(entry[name] for name in measured):
+                raise RuntimeError(f"{where}: an {entry['status']} port has figures")
+            entry["group"] = group_of(entry["port"])
+            rows.append(entry)
+
+    ports = {tile: sorted(row["port"] for row in rows if row["instance"] == tile) for tile in TILES}
+    for tile in TILES:
+        if not ports[tile] or ports[tile] != ports["u_tile0"] or len(set(ports[tile])) != len(ports[tile]):
+            raise RuntimeError(f"{path}: {tile} does not list each partition port once")
+    for status in STATUSES:
+        if sum(row["status"] == status for row in rows) != summary[f"ports_{status}"]:
+            raise RuntimeError(f"{path}: the {status} ports disagree with the summary")
+    return rows
+
+
+def worst(rows, key, pick):
+    timed = [row for row in rows if row["status"] == "timed"]
+    if not timed:
+        return None
+    return pick(timed, key=lambda row: row[key])
+
+
+def cell(row, key, where=True):
+    if row is None:
+        return "not timed"
+    return f"{row[key]:.1f} (``{row['port']}``, {row['corner']})" if where else f"{row[key]:.1f}"
+
+
+def budget(rows, key):
+    values = sorted({row[key] for row in rows})
+    return f"{values[0]:g}" if len(values) == 1 else f"{values[0]:g} to {values[-1]:g}"
+
+
+def budget_table(mode, runs, rows, stage):
+    period = runs[0]["summary"]["period_ps"]
+    lines = [f".. Generated by flow/flat_report.py from the flat timing of the {STAGES.get(stage, stage)}.",
+             "",
+             f".. list-table:: Mode ``{mode}`` ({period:g} ps), worst over the corners "
+             f"{' and '.join(run['corner'] for run in runs)}",
+             "   :header-rows: 1",
+             ""]
+    columns = ["Group", "Instance", "Ports timed", "Budget, max", "Seen, max", "Margin, max", "Budget, min", "Seen, min",
+               "Margin, min"]
+    lines.append(f"   * - {columns[0]}")
+    lines.extend(f"     - {column}" for column in columns[1:])
+    for group, _ in GROUPS:
+        for tile, place in TILES.items():
+            selected = [row for row in rows if row["group"] == group and row["instance"] == tile]
+            if not selected:
+                continue
+            ports = {row["port"] for row in selected}
+            timed = {row["port"] for row in selected if row["status"] == "timed"}
+            fields = [group, f"``{tile}`` ({place})", f"{len(timed)} of {len(ports)}",
+                      f"{budget(selected, 'budget_max_ps')} ps",
+                      cell(worst(selected, "external_max_ps", max), "external_max_ps"),
+                      cell(worst(selected, "margin_max_ps", min), "margin_max_ps", False),
+                      f"{budget(selected, 'budget_min_ps')} ps",
+                      cell(worst(selected, "external_min_ps", min), "external_min_ps"),
+                      cell(worst(selected, "margin_min_ps", min), "margin_min_ps", False)]
+            lines.append(f"   * - {fields[0]}")
+            lines.extend(f"     - {field}" for field in fields[1:])
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--runs", required=True)
+    parser.add_argument("--out")
+    parser.add_argument("--stage", default="final")
+    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--strict", action="store_true")
+    args = parser.parse_args()
+    out = args.out or args.runs
+
+    # RUNS
+    runs = []
+    for mode in args.modes:
+        for corner in args.corners:
+            folder = os.path.join(args.runs, f"{mode}_{corner}")
+            summary = read_pairs(os.path.join(folder, "summary.txt"), NUMBERS)
+            if (summary["mode"], summary["corner"]) != (mode, corner):
+                raise RuntimeError(f"{folder}/summary.txt belongs to {summary['mode']} {summary['corner']}")
+            usage = read_pairs(os.path.join(folder, "usage.txt"), ["elapsed_s", "max_rss_kb"])
+            rows = read_ports(os.path.join(folder, "ports.csv"), mode, corner, summary)
+            runs.append({"mode": mode, "corner": corner, "summary": summary, "usage": usage, "rows": rows})
+
+    # COMBINED TABLE
+    os.makedirs(out, exist_ok=True)
+    with open(os.path.join(out, "ports.csv"), "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=HEADER[:2] + ["group"] + HEADER[2:])
+        writer.writeheader()
+        for run in runs:
+            writer.writerows(run["rows"])
+
+    # SUMMARY
+    first = runs[0]["summary"]
+    text = [f"Flat timing of the {STAGES.get(args.stage, args.stage)}", ""]
+    text += [f"{name.replace('_', ' ')}: {first[name]}" for name in
+             ("tile_netlist", "tile_spef", "top_netlist", "top_spef") if name in first]
+    text += ["", f"{'Run':<12}{'WNS':>9}{'TNS':>11}{'Hold':>8}{'Hold TNS':>10}{'Timed':>7}{'Untimed':>9}"
+                 f"{'Unconn.':>9}{'Time s':>8}{'Memory GB':>11}"]
+    for run in runs:
+        summary, usage = run["summary"], run["usage"]
+        text.append(f"{run['mode'] + ' ' + run['corner']:<12}{summary['wns_ps']:>9.1f}{summary['tns_ps']:>11.1f}"
+                    f"{summary['whs_ps']:>8.1f}{summary['hold_tns_ps']:>10.1f}{summary['ports_timed']:>7.0f}"
+                    f"{summary['ports_untimed']:>9.0f}{summary['ports_unconnected']:>9.0f}"
+                    f"{usage['elapsed_s']:>8.0f}{usage['max_rss_kb'] / 1048576:>11.1f}")
+    text += ["", "Slack, WNS and TNS in ps. Clock means in ps (top, u_tile0 to u_tile3):"]
+    for run in runs:
+        means = [run["summary"][f"clock_mean_{level}_ps"] for level in ["top"] + list(TILES)]
+        text.append(f"  {run['mode']} {run['corner']}: " + " ".join(f"{mean:.1f}" for mean in means))
+
+    rows = [row for run in runs for row in run["rows"]]
+    over = [row for row in rows if row["status"] == "timed" and row["margin_max_ps"] < 0]
+    short = [row for row in rows if row["status"] == "timed" and row["margin_min_ps"] < 0]
+    not_timed = {}
+    for row in rows:
+        if row["status"] != "timed":
+            key = (row["mode"], row["instance"], re.sub(r"\[\d+\]$", "[*]", row["port"]), row["status"])
+            not_timed.setdefault(key, set()).add(row["port"])
+    text += ["", "Worst partition port margins in ps (max side, min side), over the corners:"]
+    for mode in args.modes:
+        for group, _ in GROUPS:
+            selected = [row for row in rows if row["mode"] == mode and row["group"] == group]
+            late = worst(selected, "margin_max_ps", min)
+            early = worst(selected, "margin_min_ps", min)
+            if late is None:
+                text.append(f"  {mode:<6}{group:<16}not timed")
+            else:
+                text.append(f"  {mode:<6}{group:<16}{late['margin_max_ps']:8.1f} {late['instance']}/{late['port']} "
+                            f"{late['corner']}  {early['margin_min_ps']:8.1f} {early['instance']}/{early['port']} "
+                            f"{early['corner']}")
+    text += ["", f"Ports over their budget (max side): {len(over)}",
+             f"Ports below their minimum external delay (min side): {len(short)}",
+             "Ports not timed, in each mode:"]
+    for (mode, tile, port, status), bits in sorted(not_timed.items()):
+        text.append(f"  {mode:<6}{tile}/{port} {status}" + (f" ({len(bits)} bits)" if len(bits) > 1 else ""))
+    failed = [run for run in runs if run["summary"]["wns_ps"] < 0 or run["summary"]["whs_ps"] < 0]
+    verdict = "PASS" if not over and not failed else "FAIL"
+    text += ["", f"{verdict}  no port over its budget and no negative slack in any run"]
+    with open(os.path.join(out, "summary.txt"), "w") as handle:
+        handle.write("\n".join(text) + "\n")
+
+    # BUDGET TABLE
+    table = []
+    for mode in args.modes:
+        selected = [run for run in runs if run["mode"] == mode]
+        table += budget_table(mode, selected, [row for run in selected for row in run["rows"]], args.stage) + [""]
+    with open(os.path.join(out, "budget_table.rst"), "w") as handle:
+        handle.write("\n".join(table))
+
+    print("\n".join(text))
+    print(f"Written: {out}/ports.csv, {out}/summary.txt, {out}/budget_table.rst")
+    return 1 if args.strict and verdict == "FAIL" else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except RuntimeError as error:
+        print(f"ERROR: {error}")
+        sys.exit(1)
