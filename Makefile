@@ -4,7 +4,7 @@ BUILD ?= build
 THREADS ?= 8
 export BUILD THREADS
 
-.PHONY: all model cases test clean
+.PHONY: all model cases test signoff clean
 
 all: cases
 
@@ -28,6 +28,27 @@ include flow/checks.mk
 include flow/scan.mk
 include flow/flat.mk
 include tests/coverage.mk
+
+# SIGN-OFF BUILD
+# Both levels from their sources to GDS, the partition's views for the top,
+# then the sign-off at both levels and the project's own checks. Every step
+# runs, and the target fails at the end if any of them failed.
+SIGNOFF_STEPS = det_tile-place det_tile-gds det_tile-views mimo_detector-place mimo_detector-gds
+SIGNOFF_CHECKS = own-checks scan-sim-det_tile scan-sim-mimo_detector flat-timing
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { failed="$$failed $$step"; break; }; \
+	done; \
+	for level in det_tile mimo_detector; do \
+	  signoff run signoff/$$level.toml -j $(THREADS) || failed="$$failed signoff-$$level"; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff build: failed:$$failed"; exit 1; fi; \
+	echo "signoff build: every step passed"
 
 clean:
 	rm -rf $(BUILD)/det_tile $(BUILD)/mimo_detector $(BUILD)/signoff

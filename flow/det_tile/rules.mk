@@ -40,7 +40,7 @@ DET_TILE_LEFS = $(DET_TILE_LEF)/asap7_tech_1x_201209.lef \
 
 .PHONY: det_tile-synth det_tile-floorplan det_tile-place det_tile-congestion \
 	det_tile-abstract det_tile-images det_tile-early det_tile-ci det_tile-checks \
-	det_tile-cts det_tile-route det_tile-gds
+	det_tile-cts det_tile-route det_tile-gds det_tile-views
 
 # SYNTHESIS
 det_tile-synth:
@@ -88,14 +88,20 @@ det_tile-images:
 # One session a corner: with several loaded, every view would get the slow
 # corner's clock-to-output.
 DET_TILE_VIEW_ODB ?= $(DET_TILE_RESULTS)/3_place.odb
+DET_TILE_VIEW_SPEF ?=
 
 det_tile-abstract:
 	mkdir -p $(DET_TILE_VIEWS)
 	for corner in SS FF TT; do \
-	  DET_TILE_ODB=$(DET_TILE_VIEW_ODB) DET_TILE_CORNER=$$corner \
+	  DET_TILE_ODB=$(DET_TILE_VIEW_ODB) DET_TILE_VIEW_SPEF=$(DET_TILE_VIEW_SPEF) DET_TILE_CORNER=$$corner \
 	    $(DET_TILE_OPENROAD) flow/det_tile/views.tcl 2>&1 | tee $(DET_TILE_LOGS)/views_$$corner.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
+
+# Views of the routed partition, with its extracted parasitics and its GDS.
+det_tile-views:
+	$(MAKE) --no-print-directory det_tile-abstract DET_TILE_VIEW_ODB=$(DET_TILE_RESULTS)/6_final.odb \
+	  DET_TILE_VIEW_SPEF=$(DET_TILE_RESULTS)/6_final.spef
 
 # CHECKS
 det_tile-early:
