@@ -488,6 +488,13 @@ the kit's ICG, and ``scan_en`` opens them in ``shift``. Each merge FIFO entry
 has its own gate behind the merge's gate, so an entry's data flip-flops load
 without an enable multiplexer.
 
+Inside the partition the tree is built from LVT buffers on M5 and above, from
+the east edge. The four SRAMs' clock pins are taken off the clock net while the
+tree is built and then joined to the nearest leaf of the ungated register tree,
+so each SRAM is clocked with the registers beside it and not from a separate
+macro tree. The clock gates sit near the root, about 270 ps ahead of the
+leaves, so their enables have that much less of the period.
+
 The kit's ICG passes no edge in the timer while its enable or test enable is
 held at 1. The flow's constraints therefore leave ``scan_en`` and
 ``test_mode`` free so that shift-mode hold is repaired, and the sign-off modes
@@ -567,6 +574,13 @@ Test
 ----
 
 Scan flops are the kit's SDFH cells, swapped in by script after synthesis.
+The partition's chains are stitched by location after global placement. The
+flops are cut into eight bands of equal count from north to south, and each
+chain runs west through the upper half of its band and back east through the
+lower half, so it starts and ends near its pins on the east edge. SDFH has
+only an inverted output, so the data inverts at every stage. A DLLx1 lockup
+latch, open while the clock is low, sits where a top chain leaves one
+partition for the next and where it enters the top's segment.
 Each tile has eight chains, and the top's eight chains pass through the four
 tiles in turn and end in the top's own segment. Shift runs at 100 MHz in the
 mode ``shift``. ``test_mode`` bypasses the reset synchronizer and holds no

@@ -39,9 +39,25 @@ load_ff = 10.0
 [[macro]]
 name = "fakeram_256x128"
 
+# POWER AND DROP
+# Activity is taken over the workload's first symbol at the full tone rate, from its first tone in to its
+# last LLR out, so reset and the factor load are left out. The partition is fed over its M6 supply pins,
+# where the top joins it, so it needs no sources.
+[power]
+corner = "TT"
+workload = "test=workload,case=workload"
+from_ns = "symbol_start_ns"
+to_ns = "symbol_end_ns"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "SDFH scan flops replace the plain flops after synthesis, and the chains are stitched after placement"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "The partition has no reset synchronizer, so test_mode has nothing to bypass inside it. The port is kept so that every copy and the top share one test interface, and the top's reset synchronizer reads it."

@@ -40,7 +40,7 @@ DET_TILE_LEFS = $(DET_TILE_LEF)/asap7_tech_1x_201209.lef \
 
 .PHONY: det_tile-synth det_tile-floorplan det_tile-place det_tile-congestion \
 	det_tile-abstract det_tile-images det_tile-early det_tile-ci det_tile-checks \
-	det_tile-cts det_tile-route det_tile-gds det_tile-views
+	det_tile-cts det_tile-route det_tile-gds det_tile-eco det_tile-views
 
 # SYNTHESIS
 det_tile-synth:
@@ -67,7 +67,22 @@ det_tile-route:
 	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) route
 
 det_tile-gds:
+	rm -f $(DET_TILE_RESULTS)/*_pre_eco.*
 	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) finish
+
+# ECO ON THE ROUTED PARTITION
+# The routed, filled database and its SPEF are kept as *_pre_eco, so the ECO
+# always starts from the router's result. It writes 6_1_fill.odb again, and
+# the final report and the GDS follow from it.
+det_tile-eco:
+	test -e $(DET_TILE_RESULTS)/6_1_fill_pre_eco.odb || { \
+	  cp $(DET_TILE_RESULTS)/6_1_fill.odb $(DET_TILE_RESULTS)/6_1_fill_pre_eco.odb && \
+	  cp $(DET_TILE_RESULTS)/6_1_fill.sdc $(DET_TILE_RESULTS)/6_1_fill_pre_eco.sdc && \
+	  cp $(DET_TILE_RESULTS)/6_final.spef $(DET_TILE_RESULTS)/6_final_pre_eco.spef; }
+	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) run RUN_SCRIPT=flow/det_tile/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	! grep -n "^\[ERROR" $(DET_TILE_LOGS)/6_0_eco.log
+	test $(DET_TILE_RESULTS)/6_1_fill.odb -nt $(DET_TILE_RESULTS)/6_1_fill_pre_eco.odb
+	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) do-6_report do-gds
 
 # Global route of the placed tile, for the congestion over the SRAM column.
 # An error under the GUI does not end the session, so the log is searched.

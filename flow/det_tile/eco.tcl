@@ -1,0 +1,111 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill_pre_eco.odb 6_1_fill_pre_eco.sdc
+source $::env(FASTROUTE_TCL)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# EXTRACTED PARASITICS AND BUDGETS AT THE TREE
+set ::clock_tree_built 1
+source $::env(DET_TILE_FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final_pre_eco.spef
+}
+report_wns
+report_tns
+report_worst_slack -min
+
+# STARTING PLACEMENT
+# Every instance's master and place, so that the nets of new, resized or
+# moved cells can be found after the edits.
+proc placement_state {block} {
+  set state {}
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+remove_fillers
+set locked {}
+set before [placement_state $block]
+global_route -start_incremental
+
+# SCAN OUTPUT BUFFERS
+# The chains' last flops drive their functional loads and the scan_out pin
+# on one net. Each such pin gets a buffer of its own beside the port.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match "scan_out*" [$bterm getName]]} { continue }
+  set net [$bterm getNet]
+  if {[llength [$net getITerms]] < 2} { continue }
+  set name [string map {[ _ ] _} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $buffer_master eco_${name}_buffer]
+  set out [odb::dbNet_create $block eco_${name}]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  $bterm connect $out
+  set pin [lindex [$bterm getBPins] 0]
+  set box [$pin getBBox]
+  $buffer setLocation [expr {[$box xMin] - 4 * $dbu}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "ECO: $port_buffers scan output buffers"
+global_connect
+
+# SLEW AND TIMING REPAIR
+repair_design -slew_margin 10 -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+
+# LEGALIZATION
+# Cells that the repair left alone are locked, so only new and resized cells move.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# WIRES OF CHANGED CELLS
+# Nets on a new, resized or moved cell lose their wires, so that the router
+# connects them again.
+set dirty {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set dirty [$net getName] $net }
+  }
+}
+set destroyed 0
+dict for {name net} $dirty {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO: [dict size $dirty] nets touched, $destroyed wires removed"
+global_route -end_incremental
+
+# DETAILED ROUTE, FILL AND SUPPLIES
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+estimate_parasitics -global_routing
+report_wns
+report_tns
+report_worst_slack -min
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

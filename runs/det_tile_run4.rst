@@ -1,0 +1,85 @@
+det_tile run 4: scan, clock tree, routing and GDS
+=================================================
+
+Run 4 took the partition of commit 9ad121b's RTL from its floorplan to GDS
+with the flow of commits 80262f4 and 2cba244: scan chains stitched by location,
+the clock tree with the SRAMs on the register tree, global and detailed
+routing on M2 to M6, fill and GDS. The full sign-off ran on the routed
+database (the flow's own result), then an ECO stage repaired what it found.
+
+Commands (8 threads)::
+
+    make det_tile-place THREADS=8
+    make det_tile-gds THREADS=8
+    signoff run signoff/det_tile.toml -j 8
+    make scan-sim-det_tile
+
+The first CTS pass ran with the flow SDC of 80262f4, where the clock gates'
+test enables took the worst setup slack (-76 ps before the false path). The
+run was stopped after CTS and restarted at global route with 2cba244.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - Global placement, scan stitching, repair
+     - 27 min
+     - 8 chains of 1,048 and 1,049 flops, tie cells 8,439 to 40, WNS -47.3 ps, TNS -15.8 ns
+   * - Clock tree and repair
+     - 24 min
+     - 1,795 hold buffers, leaves at about 380 ps, clock gates at 112 ps
+   * - Global route and repair
+     - 41 min
+     - 0 overflow (M2 47.8%, M3 34.6%, M4 24.7%), 216 hold buffers, WNS -36.0 ps
+   * - Detailed route
+     - 57 min
+     - 0 violations after 6 iterations, 0 antenna violations, peak 35 GB
+   * - Fill, final report, GDS
+     - 6 min
+     - 59% utilization, 122,819 cells, SLVT 10.8%
+
+Sign-off on the routed database
+-------------------------------
+
+``signoff run signoff/det_tile.toml -j 8``, before the ECO: SIGNOFF FAIL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -6.3 ps at SS in func, 13 of 17,297 endpoints, -31.3 ps in all;
+       hold +4.9 ps; every other mode and corner met
+   * - electrical
+     - 20 to 29 pins over the 320 ps slew limit in the LLR unit (worst
+       369 ps at FF); scan_out[3] to [6] without a port buffer
+   * - structure
+     - test_mode unread inside the partition (now listed under allow)
+   * - rtl
+     - 1 of 8,908 registers differs: ``g_engine[0].u_engine.valid_s0``
+   * - size
+     - 99,447 cells without buffers and ties, against 75,000 (pending)
+   * - clocks
+     - mean arrival 318 ps at SS, port registers within 36 ps of it,
+       clock slew at most 45 ps
+   * - power, ir
+     - 61.26 mW at TT on the workload; 0.72% drop on VDD, 0.70% on VSS
+   * - drc, lvs, routing, grid, macros, placement
+     - pass
+   * - bench, coverage, mutants, gatesim, equiv, crossings
+     - pass
+   * - record
+     - no row yet in runs/signoff.csv
+
+The scan shift simulation on 6_final.v passed every chain (1,048 and
+1,049 flops, 1,024 pattern bits each).
+
+Pictures: det_tile_routed_routing.png, det_tile_routed_congestion.png,
+det_tile_routed_clocks.png and det_tile_routed_worst_path.png, scaled from the
+flow's final images.
