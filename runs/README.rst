@@ -2,8 +2,9 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. Timing is at
-SS with 5% OCV and 28 ps setup uncertainty, hold at FF, ideal clocks before
-the clock tree. DRC is not counted before routing.
+SS with 5% OCV and 28 ps setup uncertainty, hold at FF. Placed runs use
+ideal clocks; routed runs are the sign-off's figures, with propagated clocks
+and extracted parasitics. DRC is not counted before routing.
 
 .. list-table::
    :header-rows: 1
@@ -71,3 +72,12 @@ the clock tree. DRC is not counted before routing.
      - not run
      - 149,635 um2 design area, notch 23.4%
      - mimo_detector_run3.rst
+   * - det_tile 4 (RTL of 9ad121b, flow of 2cba244)
+     - GDS, full sign-off
+     - -6.3
+     - -31
+     - +4.9
+     - 0
+     - 0 (router), sign-off drc pass
+     - 59% utilization, 122,819 cells
+     - det_tile_run4.rst

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: model, bench and mutants, the partition through global placement, early sign-off, floorplan
+# Landing checks: model, bench, mutants and coverage, own checks, the partition through global placement, early sign-off, floorplan
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -36,8 +36,15 @@ step cases bash -c 'python3 model/make_cases.py --out build/ci/cases &&
     for file in build/ci/cases/*.hex; do cmp "$file" "tests/cases/${file##*/}" || exit 1; done'
 
 # BENCH AND MUTANTS
-step bench_det_tile signoff run signoff/det_tile.toml -j 4 --only lock,design,bench,mutants --out build/ci/signoff_det_tile
-step bench_mimo_detector signoff run signoff/mimo_detector.toml -j 4 --only lock,design,bench,mutants --out build/ci/signoff_mimo_detector
+step bench_det_tile signoff run signoff/det_tile.toml -j 4 --only lock,design,bench,mutants,coverage --out build/ci/signoff_det_tile
+step bench_mimo_detector signoff run signoff/mimo_detector.toml -j 4 --only lock,design,bench,mutants,coverage --out build/ci/signoff_mimo_detector
+
+# OWN CHECKS ON THEIR BAD INPUTS, SCAN SHIFT AND FOUR-STATE SIMULATION
+# The four-state run takes the elaborated form here: Icarus rejects the RTL
+# as written (a listed miss), and make xcheck runs both forms.
+step own_checks_bad make own-checks-bad
+step scan_cases make scan-sim-case scan-sim-bad
+step xcheck make xcheck XCHECK_FORMS=elaborated
 
 # PARTITION THROUGH GLOBAL PLACEMENT
 placed=build/det_tile/results/3_3_place_gp.odb

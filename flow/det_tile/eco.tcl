@@ -40,6 +40,10 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[llength [$net getITerms]] < 2} { continue }
   set name [string map {[ _ ] _} [$bterm getName]]
+  # A net that carries the port's name would clash with the port in the netlist.
+  if {[$net getName] eq [$bterm getName]} {
+    $net rename eco_${name}_in
+  }
   set buffer [odb::dbInst_create $block $buffer_master eco_${name}_buffer]
   set out [odb::dbNet_create $block eco_${name}]
   [$buffer findITerm A] connect $net
