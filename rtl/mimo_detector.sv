@@ -147,14 +147,17 @@ module mimo_detector (
   );
 
   // TILES
-  // Scan inputs stay low until the chains are stitched after synthesis.
+  // Chain k runs from scan_in[k] through the tiles in order. The top's own segment is stitched in
+  // after placement, between the last tile and scan_out[k].
+  logic [3:0][7:0] tile_scan_out;
+
   det_tile u_tile0 (
     .clk        (clk),
     .rst_n      (tile_rst_n[0]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (8'd0),
-    .scan_out   (),
+    .scan_in    (scan_in),
+    .scan_out   (tile_scan_out[0]),
     .tone_valid (tile_tone_valid[0]),
     .tone_data  (tile_tone_data[0]),
     .tone_addr  (tile_tone_addr[0]),
@@ -173,8 +176,8 @@ module mimo_detector (
     .rst_n      (tile_rst_n[1]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (8'd0),
-    .scan_out   (),
+    .scan_in    (tile_scan_out[0]),
+    .scan_out   (tile_scan_out[1]),
     .tone_valid (tile_tone_valid[1]),
     .tone_data  (tile_tone_data[1]),
     .tone_addr  (tile_tone_addr[1]),
@@ -193,8 +196,8 @@ module mimo_detector (
     .rst_n      (tile_rst_n[2]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (8'd0),
-    .scan_out   (),
+    .scan_in    (tile_scan_out[1]),
+    .scan_out   (tile_scan_out[2]),
     .tone_valid (tile_tone_valid[2]),
     .tone_data  (tile_tone_data[2]),
     .tone_addr  (tile_tone_addr[2]),
@@ -213,8 +216,8 @@ module mimo_detector (
     .rst_n      (tile_rst_n[3]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (8'd0),
-    .scan_out   (),
+    .scan_in    (tile_scan_out[2]),
+    .scan_out   (tile_scan_out[3]),
     .tone_valid (tile_tone_valid[3]),
     .tone_data  (tile_tone_data[3]),
     .tone_addr  (tile_tone_addr[3]),
@@ -258,6 +261,6 @@ module mimo_detector (
   );
 
   // SCAN
-  assign scan_out = 8'd0;
+  assign scan_out = tile_scan_out[3];
 
 endmodule

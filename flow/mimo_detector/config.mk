@@ -53,14 +53,38 @@ export CHANNEL_WIDTH       = 10.8
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL   = flow/mimo_detector/place_ports.tcl
 export POST_GLOBAL_PLACE_TCL  = flow/mimo_detector/place.tcl
 export POST_DETAIL_PLACE_TCL  = flow/mimo_detector/place_repair.tcl
 export SETUP_SLACK_MARGIN     = 0
 
 # CLOCK TREE
-export HOLD_SLACK_MARGIN = 10
+# LVT buffers on M5 and above, as in the partition. Timing is repaired in cts_post.tcl, once the SDC has
+# set the port budgets against the built tree.
+export CTS_BUF_LIST              = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL               = flow/mimo_detector/cts_pre.tcl
+export POST_CTS_TCL              = flow/mimo_detector/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING    = 1
+export MIMO_DETECTOR_FLOW_SDC    = constraints/mimo_detector.sdc
+export HOLD_SLACK_MARGIN         = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL  = flow/mimo_detector/grt_pre.tcl
+export SKIP_REPORT_METRICS   = 1
+
+# FINAL REPORT AND GDS
+# The platform gives M8 and M9 no resistance, and the drop analysis stops without it.
+export PRE_FINAL_REPORT_TCL  = flow/mimo_detector/final_rc.tcl
+export POST_FINAL_REPORT_TCL = flow/mimo_detector/clock_report.tcl
+
+# The partition's GDS is merged once it exists. Until then its cell stays empty in the top's GDS, which
+# mimo_detector-gds reports as a failure, and a later run of only the merge takes it in.
+DET_TILE_GDS = $(DET_TILE_VIEWS)/det_tile.gds
+ifneq ($(wildcard $(DET_TILE_GDS)),)
+export ADDITIONAL_GDS = $(DET_TILE_GDS)
+else
+export GDS_ALLOW_EMPTY = det_tile
+endif

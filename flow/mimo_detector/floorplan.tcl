@@ -37,3 +37,6 @@ foreach layer [[ord::get_db_tech] getLayers] {
     odb::dbObstruction_create $::block $layer [um_to_dbu $x1] [um_to_dbu $y1] [um_to_dbu $x2] [um_to_dbu $y2]
   }
 }
+
+# SCAN FLOPS
+source flow/mimo_detector/scan_swap.tcl

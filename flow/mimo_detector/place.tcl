@@ -52,6 +52,11 @@ guide spine_near {u_spine.g_tile?0?.* u_spine.g_tile?1?.*} [list $spine_x1 \
 guide spine_far {u_spine.g_tile?2?.* u_spine.g_tile?3?.*} [list $spine_x1 \
   [expr {$::far_bottom + $halo_y}] $spine_x2 [expr {$::far_bottom + $::tile_height - $halo_y}]]
 
+# The port registers and their gates were fixed at their pins for global placement (place_ports.tcl).
+foreach name $::anchored_names {
+  [$::block findInst $name] setPlacementStatus PLACED
+}
+
 set root_width [expr {$::leg_right - $::margin_x - $::tile_width / 2}]
 set root_height [expr {$::band_height / 3}]
 guide root {u_merge.* u_merge_gate* u_obs.route_* u_factor.route_* u_spine.reset_*} [list \

@@ -18,6 +18,7 @@ MIMO_DETECTOR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(MIMO_DETECTOR_DONT_USE)"
 
 .PHONY: mimo_detector-views mimo_detector-synth mimo_detector-floorplan mimo_detector-place mimo_detector-run \
+	mimo_detector-cts mimo_detector-route mimo_detector-gds mimo_detector-gds-merge mimo_detector-check-gds \
 	mimo_detector-image mimo_detector-early mimo_detector-check-floorplan check-floorplan check-floorplan-bad
 
 # The partition's views must exist before the top can start.
@@ -36,6 +37,27 @@ mimo_detector-floorplan: mimo_detector-views
 mimo_detector-place: mimo_detector-views
 	$(MIMO_DETECTOR_ORFS) place
 	$(MIMO_DETECTOR_ORFS) run RUN_SCRIPT=flow/mimo_detector/report_place.tcl
+
+# CLOCK TREE, ROUTING, FILL AND GDS
+# Each takes the database of the stage before as it stands.
+mimo_detector-cts: mimo_detector-views
+	$(MIMO_DETECTOR_ORFS) cts
+
+mimo_detector-route: mimo_detector-views
+	$(MIMO_DETECTOR_ORFS) route
+
+mimo_detector-gds: mimo_detector-views
+	$(MIMO_DETECTOR_ORFS) finish
+	$(MAKE) --no-print-directory mimo_detector-check-gds
+
+# The merge alone, for a partition GDS that came after the top's layout.
+mimo_detector-gds-merge: mimo_detector-views
+	$(MIMO_DETECTOR_ORFS) do-gds
+	$(MAKE) --no-print-directory mimo_detector-check-gds
+
+mimo_detector-check-gds:
+	klayout -zz -r flow/mimo_detector/check_gds.py -rd gds=$(MIMO_DETECTOR_RESULTS)/6_final.gds \
+	  -rd partition_gds=$(DET_TILE_VIEWS)/det_tile.gds
 
 # A script of one's own in the flow's environment, for example RUN_SCRIPT=... make mimo_detector-run
 mimo_detector-run: mimo_detector-views

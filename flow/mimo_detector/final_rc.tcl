@@ -1,0 +1,4 @@
+# UPPER MESH RESISTANCE
+# The values are the extraction rules' for M8 and M9.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
