@@ -48,8 +48,9 @@ First review
        minimum ``rst_n`` pulse is 2 cycles.
      - bench runs ``reset`` (minimum pulse in mid-traffic, from a random
        state, a transfer offered in the first cycle after reset) and
-       ``reset_load``; the four-state simulation of control outputs after
-       reset (not built yet)
+       ``reset_load``; ``make xcheck``, the four-state simulation of the
+       control outputs after a minimum reset (elaborated form passes, the RTL
+       as written does not compile in Icarus)
    * - R4
      - With ``llr_ready`` low across the training fields, stalled tones kept
        ``fac_ready`` low and each new tone reopened the interlock, so the
@@ -77,8 +78,9 @@ First review
      - high
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free. The
        sign-off modes apply the case analysis.
-     - sign-off timing in mode ``shift`` at FF at both levels and the scan
-       shift simulation (both with the scan chains, not built yet)
+     - sign-off timing in mode ``shift`` at FF at both levels and
+       ``make scan-sim-det_tile`` and ``scan-sim-mimo_detector`` (partition
+       run 4: shift met at FF, every chain shifts; the top is not routed yet)
    * - R7
      - Four SRAMs cannot stand in a row along the far edge with their pins
        facing the spine. One behind another, the outer macros' nets cross the

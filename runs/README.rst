@@ -73,11 +73,20 @@ and extracted parasitics. DRC is not counted before routing.
      - 149,635 um2 design area, notch 23.4%
      - mimo_detector_run3.rst
    * - det_tile 4 (RTL of 9ad121b, flow of 2cba244)
-     - GDS, full sign-off
-     - -6.3
-     - -31
+     - GDS, ECO, full sign-off
+     - -5.75
+     - -11.7
      - +4.9
      - 0
      - 0 (router), sign-off drc pass
      - 59% utilization, 122,819 cells
      - det_tile_run4.rst
+   * - mimo_detector 4 (RTL of 4657c0f)
+     - clock tree; global route stopped
+     - -10.4
+     - -17.3
+     - +9.8
+     - 39,043 gcells
+     - not run
+     - 19,987 cells
+     - mimo_detector_run4.rst

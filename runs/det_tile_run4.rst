@@ -83,3 +83,21 @@ The scan shift simulation on 6_final.v passed every chain (1,048 and
 Pictures: det_tile_routed_routing.png, det_tile_routed_congestion.png,
 det_tile_routed_clocks.png and det_tile_routed_worst_path.png, scaled from the
 flow's final images.
+
+ECO and sign-off again
+----------------------
+
+``make det_tile-eco`` (flow/det_tile/eco.tcl) read the routed database with
+its extracted SPEF, gave the scan outputs their own port buffers, repaired
+slew (9 buffers) and setup with 5 ps of margin, hold with 10 ps (53 buffers),
+legalized with the untouched cells locked, removed the wires of the 206 nets
+it touched, and routed again (0 violations after 4 iterations, 35 minutes).
+Its first result kept the port's name on two internal nets, which the written
+netlist read as loops; the structure check and the scan shift simulation both
+failed on it, and the script now renames such a net first.
+
+``signoff run signoff/det_tile.toml -j 8 --record`` after the ECO: 24 checks
+pass, electrical and structure among them. Still failing: setup -5.75 ps at
+SS in func on 3 of 17,297 endpoints (-11.7 ps in all, LLR unit digit to sum
+paths), and the rtl check's one register ``g_engine[0].u_engine.valid_s0``.
+Size stays open. The figures are in runs/signoff.csv.
