@@ -134,4 +134,5 @@ Second review
      - The top's analysis draws each partition's workload power, its SRAMs'
        6 mW included, at the partition's M6 supply pins, and fails if that
        power is missing.
-     - the top's static IR run (not built yet)
+     - the top's static IR run, fed at bump sites on M9 (set in the top's
+       sign-off configuration; not run, since the top does not route yet)
