@@ -136,3 +136,36 @@ Second review
        power is missing.
      - the top's static IR run, fed at bump sites on M9 (set in the top's
        sign-off configuration; not run, since the top does not route yet)
+
+Findings from the first full pass
+---------------------------------
+
+These came from runs, not from reading the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The 20 um spine carries about 2,670 nets from the leg to the pairs
+       against some 950 vertical tracks on M3, M5 and M7, and the partitions
+       leave no horizontal track below M8, so the top's global route does not
+       converge under the limit of M7.
+     - high
+     - Open. Either the spine widens to about 45 um, or the forward lines
+       become one bus tapped at each pair with a narrower return path.
+     - the top's global route (run 4 of the top)
+   * - F2
+     - The top's scan inputs reach u_tile0's first scan flop across the leg,
+       and the SDFH's SI arcs are timed in ``func`` too, so ``scan_in`` misses
+       its functional budget by up to 107 ps in flat timing.
+     - medium
+     - Open. The top's own segment can head each chain, so that ``scan_in``
+       lands on a flop beside its pin.
+     - ``make flat-timing`` at SS in ``func``
+
