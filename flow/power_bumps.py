@@ -1,0 +1,186 @@
+import argparse
+import math
+import os
+import sys
+import tomllib
+
+import odb
+
+BUMP_LAYER = "M9"
+SUPPLIES = ("VDD", "VSS")          # checkerboard order, VDD at the first site
+DECIMALS = 3
+
+
+def read_block(args):
+    for path in [args.odb or args.deffile] + args.lef:
+        if not os.path.isfile(path):
+            raise RuntimeError(f"{path} does not exist")
+    db = odb.dbDatabase.create()
+    if args.odb:
+        odb.read_db(db, args.odb)
+    else:
+        for lef in args.lef:
+            odb.read_lef(db, lef)
+        odb.read_def(db.getTech(), args.deffile)
+    chip = db.getChip()
+    if chip is None or chip.getBlock() is None:
+        raise RuntimeError("no design in the database")
+    return chip.getBlock()
+
+
+def box_um(block, box):
+    dbu = block.getDbUnitsPerMicron()
+    return [value / dbu for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax())]
+
+
+def keepouts(block):
+    boxes = []
+    for obstruction in block.getObstructions():
+        shape = obstruction.getBBox()
+        if shape.getTechLayer() is not None and shape.getTechLayer().getName() == BUMP_LAYER:
+            boxes.append(box_um(block, shape))
+    return boxes
+
+
+def straps(block, net_name):
+    net = block.findNet(net_name)
+    if net is None:
+        raise RuntimeError(f"supply net {net_name} is missing")
+    lines = []
+    for swire in net.getSWires():
+        for wire in swire.getWires():
+            if wire.isVia() or wire.getTechLayer() is None or wire.getTechLayer().getName() != BUMP_LAYER:
+                continue
+            x1, y1, x2, y2 = box_um(block, wire)
+            if x2 - x1 >= y2 - y1:
+                raise RuntimeError(f"{net_name} has a {BUMP_LAYER} wire that is not a vertical strap at "
+                                   f"({x1:.3f}, {y1:.3f})")
+            lines.append(((x1 + x2) / 2, (x2 - x1) / 2, y1, y2))
+    if not lines:
+        raise RuntimeError(f"{net_name} has no {BUMP_LAYER} straps")
+    return lines
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+# BUMP ARRAY
+# The array is centered on the die, and a site is kept where its whole pad lies over the L.
+def bump_sites(die, blocked, pitch, diameter):
+    radius = diameter / 2
+    columns = int((die[2] - die[0] - diameter) // pitch) + 1
+    rows = int((die[3] - die[1] - diameter) // pitch) + 1
+    x0 = (die[0] + die[2]) / 2 - (columns - 1) * pitch / 2
+    y0 = (die[1] + die[3]) / 2 - (rows - 1) * pitch / 2
+    sites = []
+    for row in range(rows):
+        for column in range(columns):
+            x = x0 + column * pitch
+            y = y0 + row * pitch
+            pad = [x - radius, y - radius, x + radius, y + radius]
+            if any(overlap(pad, box) for box in blocked):
+                continue
+            sites.append((SUPPLIES[(row + column) % 2], x, y))
+    return sites
+
+
+# FEED POINTS
+# A pad lands on every strap of its net that it covers, so each covered strap gets points at the pad's
+# center line and halfway out along the chord.
+def feed_points(site, lines, radius):
+    _, x, y = site
+    points = []
+    for center, half_width, bottom, top in lines:
+        offset = abs(center - x) + half_width
+        if offset > radius:
+            continue
+        chord = math.sqrt(radius * radius - offset * offset)
+        for step in (-0.5, 0.0, 0.5):
+            point_y = y + step * chord
+            if bottom <= point_y <= top:
+                points.append([BUMP_LAYER, round(center, DECIMALS), round(point_y, DECIMALS)])
+    return points
+
+
+def sources(block, pitch, diameter):
+    die = box_um(block, block.getDieArea())
+    sites = bump_sites(die, keepouts(block), pitch, diameter)
+    feeds = {}
+    for net_name in SUPPLIES:
+        lines = straps(block, net_name)
+        feeds[net_name] = []
+        for site in sites:
+            if site[0] != net_name:
+                continue
+            points = feed_points(site, lines, diameter / 2)
+            if not points:
+                raise RuntimeError(f"the {net_name} bump at ({site[1]:.3f}, {site[2]:.3f}) covers no strap")
+            feeds[net_name].extend(points)
+    return sites, feeds
+
+
+def toml_text(feeds):
+    lines = []
+    for net_name in SUPPLIES:
+        lines.append(f"sources.{net_name} = [")
+        for layer, x, y in feeds[net_name]:
+            lines.append(f'  ["{layer}", {x:.3f}, {y:.3f}],')
+        lines.append("]")
+    return "\n".join(lines) + "\n"
+
+
+def compare(config, feeds):
+    with open(config, "rb") as handle:
+        given = tomllib.load(handle).get("power", {}).get("sources", {})
+    failed = 0
+    for net_name in SUPPLIES:
+        want = {(layer, round(x, DECIMALS), round(y, DECIMALS)) for layer, x, y in feeds[net_name]}
+        have = {(layer, round(x, DECIMALS), round(y, DECIMALS)) for layer, x, y in given.get(net_name, [])}
+        missing = len(want - have)
+        extra = len(have - want)
+        passed = bool(want) and not missing and not extra
+        print(f"{'PASS' if passed else 'FAIL'}  {net_name} sources: {len(have)} in {config}, "
+              f"{len(want)} from the layout, {missing} missing, {extra} not on a bump")
+        failed += not passed
+    return failed
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Lays the bump array over the top's M9 mesh and writes "
+                                     "its feed points as the [power] sources of signoff.")
+    parser.add_argument("--odb")
+    parser.add_argument("--def", dest="deffile")
+    parser.add_argument("--lef", action="append", default=[], help="technology first; with --def")
+    parser.add_argument("--pitch", type=float, required=True, help="bump pitch in um")
+    parser.add_argument("--diameter", type=float, required=True, help="bump pad diameter in um")
+    parser.add_argument("--out", help="file for the sources, else standard output")
+    parser.add_argument("--check", help="a configuration whose sources must equal the array's")
+    args = parser.parse_args()
+    if bool(args.odb) == bool(args.deffile):
+        parser.error("give one of --odb and --def")
+
+    try:
+        block = read_block(args)
+        sites, feeds = sources(block, args.pitch, args.diameter)
+    except RuntimeError as error:
+        print(f"FAIL  bump array: {error}")
+        return 1
+
+    counts = {net_name: sum(1 for site in sites if site[0] == net_name) for net_name in SUPPLIES}
+    print(f"bump array: {args.pitch:g} um pitch, {args.diameter:g} um pads, "
+          + ", ".join(f"{counts[n]} {n} bumps with {len(feeds[n])} feed points" for n in SUPPLIES),
+          file=sys.stderr)
+    text = toml_text(feeds)
+    if args.out:
+        with open(args.out, "w") as handle:
+            handle.write(text)
+    elif not args.check:
+        sys.stdout.write(text)
+    if args.check:
+        return 1 if compare(args.check, feeds) else 0
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
