@@ -513,6 +513,13 @@ partition's own workload power, its four SRAMs' 6 mW included, at the
 partition's M6 supply pins, and it is fed at bump sites on M9 over the L
 only.
 
+The bumps are copper pillars at a 100 um pitch with 50 um pads, VDD and VSS
+in a checkerboard, and each pad lands on the M9 straps of its own net. Sites
+whose pad would overlap the notch are left out, which leaves 12 VDD and 11 VSS
+bumps (flow/power_bumps.py writes the feed points). Power is taken at the
+typical corner from the workload run, over its first symbol at the full tone
+rate.
+
 Sizes and margins
 -----------------
 
