@@ -93,7 +93,8 @@ Open, each in signoff/pending with its figure:
   and the merge output (-41.4 ps), all on the top side before its routing.
 - Icarus does not compile the RTL as written, so `make xcheck` fails on that
   form; the elaborated form passes and runs in CI.
-- CI takes about 50 minutes against an aim of 20.
+- CI takes about 42 minutes against an aim of 20 (its last run on commit
+  593220d passed all 14 steps); the top-level mutant run alone takes 14.
 
 ## Building and testing
 
