@@ -436,6 +436,11 @@ module candidate_gen #(
     candidate_t candidate;
     for (int e = 0; e < NUM_ENGINES; e++) begin
       candidate = first_cycle_e8[e];
+      // Slot 0 is the ML point and always valid. Its register bit is constant once loaded, and
+      // synthesis drops it, so the constant is written here and the netlist matches from power-up.
+      if (e == 0) begin
+        candidate.valid = 1'b1;
+      end
       for (int c = 1; c < 12; c++) begin
         if (!valid_e8 && cycle == 4'(c)) begin
           candidate = slot_candidate(c * NUM_ENGINES + e, table_i, table_q, top_bits_held, top_bpsk_held);
