@@ -1,5 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill_pre_eco.odb 6_1_fill_pre_eco.sdc
+# A later round starts from the routed result of the round before it.
+set input $::env(ECO_INPUT)
+load_design $input.odb $input.sdc
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -9,7 +11,7 @@ set ::clock_tree_built 1
 source $::env(DET_TILE_FLOW_SDC)
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final_pre_eco.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 }
 report_wns
 report_tns
@@ -60,7 +62,7 @@ global_connect
 
 # SLEW AND TIMING REPAIR
 repair_design -slew_margin 10 -verbose
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
 # LEGALIZATION

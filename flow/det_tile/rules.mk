@@ -40,7 +40,7 @@ DET_TILE_LEFS = $(DET_TILE_LEF)/asap7_tech_1x_201209.lef \
 
 .PHONY: det_tile-synth det_tile-floorplan det_tile-place det_tile-congestion \
 	det_tile-abstract det_tile-images det_tile-early det_tile-ci det_tile-checks \
-	det_tile-cts det_tile-route det_tile-gds det_tile-eco det_tile-views
+	det_tile-cts det_tile-route det_tile-gds det_tile-eco det_tile-eco2 det_tile-views
 
 # SYNTHESIS
 det_tile-synth:
@@ -79,9 +79,23 @@ det_tile-eco:
 	  cp $(DET_TILE_RESULTS)/6_1_fill.odb $(DET_TILE_RESULTS)/6_1_fill_pre_eco.odb && \
 	  cp $(DET_TILE_RESULTS)/6_1_fill.sdc $(DET_TILE_RESULTS)/6_1_fill_pre_eco.sdc && \
 	  cp $(DET_TILE_RESULTS)/6_final.spef $(DET_TILE_RESULTS)/6_final_pre_eco.spef; }
-	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) run RUN_SCRIPT=flow/det_tile/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) run RUN_SCRIPT=flow/det_tile/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_INPUT=6_1_fill_pre_eco ECO_SPEF=6_final_pre_eco.spef ECO_SETUP_MARGIN=5
 	! grep -n "^\[ERROR" $(DET_TILE_LOGS)/6_0_eco.log
 	test $(DET_TILE_RESULTS)/6_1_fill.odb -nt $(DET_TILE_RESULTS)/6_1_fill_pre_eco.odb
+	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) do-6_report do-gds
+
+# The second round starts from the first round's routed result. The first round lost about 6 ps
+# between its estimate and the extracted wires of the nets it touched, so this one repairs to 10 ps.
+det_tile-eco2:
+	test -e $(DET_TILE_RESULTS)/6_1_fill_eco1.odb || { \
+	  cp $(DET_TILE_RESULTS)/6_1_fill.odb $(DET_TILE_RESULTS)/6_1_fill_eco1.odb && \
+	  cp $(DET_TILE_RESULTS)/6_1_fill.sdc $(DET_TILE_RESULTS)/6_1_fill_eco1.sdc && \
+	  cp $(DET_TILE_RESULTS)/6_final.spef $(DET_TILE_RESULTS)/6_final_eco1.spef; }
+	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) run RUN_SCRIPT=flow/det_tile/eco.tcl RUN_LOG_NAME_STEM=6_0_eco2 \
+	  ECO_INPUT=6_1_fill_eco1 ECO_SPEF=6_final_eco1.spef ECO_SETUP_MARGIN=10
+	! grep -n "^\[ERROR" $(DET_TILE_LOGS)/6_0_eco2.log
+	test $(DET_TILE_RESULTS)/6_1_fill.odb -nt $(DET_TILE_RESULTS)/6_1_fill_eco1.odb
 	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) do-6_report do-gds
 
 # Global route of the placed tile, for the congestion over the SRAM column.
