@@ -28,6 +28,7 @@ include flow/checks.mk
 include flow/scan.mk
 include flow/flat.mk
 include flow/power.mk
+include flow/spine_rule.mk
 include tests/coverage.mk
 
 # SIGN-OFF BUILD

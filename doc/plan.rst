@@ -469,6 +469,15 @@ its lower right, where the LDPC decoder sits, is blocked on every layer.
   beside the notch. Observations, factor loads, clock, reset and scan enter on
   the leg's west edge. LLRs leave on the notch's inner vertical edge.
 
+The spine carries one forward bus and one return bus. The root stage beside
+the merge registers the tone and factor lines once, with a valid bit for each
+tile, and each pair's stage registers them again for both of its tiles. On the
+way back each pair's stage takes the word of whichever of its two tiles is
+valid, each word gated by its own valid, and the root stage ORs the two pairs.
+The return bus is shared because no two tiles deliver in the same cycle: the
+top admits at most one tone per edge, every tile has the same fixed latency
+and both pairs have the same depth. An assertion in the spine checks it.
+
 The partition is a rectangle with every pin on its spine edge (east in R0).
 The four SRAMs stand upright at the far (west) end, one behind another, each
 mirrored so that its pin edge faces the spine. Logic fills the rest in

@@ -1,4 +1,4 @@
-// Spine pipeline registers beside each tile and the reset distribution.
+// Spine pipeline: one forward bus tapped beside each pair, one return bus merged beside each pair, and the reset distribution.
 module spine (
   input  logic                 clk,
   input  logic                 rst_sync_n,
@@ -28,6 +28,11 @@ module spine (
   output logic [3:0]           llr_first
 );
 
+  // The forward data lines are shared: a tile reads them only with its own valid. The return
+  // lines are shared too, which needs at most one tile valid in any cycle. The top admits at most
+  // one tone per edge, the tiles have one fixed latency and the near and far paths have equal depth,
+  // so two tiles' words never arrive together; the assertion below checks it in every bench run.
+
   // TOP RESET
   // The top leaves reset ten edges after the synchronizer releases, which is
   // after the tiles (four pipeline stages and their boundary register) and
@@ -53,92 +58,139 @@ module spine (
     reset_root_second <= reset_root_first;
   end
 
-  // PER-TILE STAGES
-  for (genvar tile = 0; tile < 4; tile++) begin : g_tile
+  // FORWARD ROOT STAGE
+  logic [3:0]   root_tone_valid;
+  logic [47:0]  root_tone_data;
+  logic [9:0]   root_tone_addr;
+  logic [21:0]  root_tone_cfg;
+  logic         root_tone_first;
+  logic [3:0]   root_fac_valid;
+  logic [9:0]   root_fac_addr;
+  logic [127:0] root_fac_data;
+
+  always_ff @(posedge clk) begin
+    if (!top_rst_n) begin
+      root_tone_valid <= 4'd0;
+      root_fac_valid <= 4'd0;
+    end else begin
+      root_tone_valid <= tone_valid_in;
+      root_fac_valid <= fac_valid_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    root_tone_data <= tone_data_in;
+    root_tone_addr <= tone_addr_in;
+    root_tone_cfg <= tone_cfg_in;
+    root_tone_first <= tone_first_in;
+    root_fac_addr <= fac_addr_in;
+    root_fac_data <= fac_data_in;
+  end
+
+  // RETURN RULE
+  always_ff @(posedge clk) begin
+    if (top_rst_n) begin
+      assert ($onehot0(llr_valid_in));
+    end
+  end
+
+  // PAIR STAGES
+  // Pair 0 is the near pair (tiles 0 and 1), pair 1 the far pair (tiles 2 and 3).
+  logic [1:0][1:0]   pair_llr_valid;
+  logic [1:0][143:0] pair_llr_data;
+  logic [1:0]        pair_llr_first;
+
+  for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+    localparam int Left = 2 * pair;
+    localparam int Right = 2 * pair + 1;
 
     // Forward
-    logic         tone_valid_stage1;
-    logic [47:0]  tone_data_stage1;
-    logic [9:0]   tone_addr_stage1;
-    logic [21:0]  tone_cfg_stage1;
-    logic         tone_first_stage1;
-    logic         fac_valid_stage1;
-    logic [9:0]   fac_addr_stage1;
-    logic [127:0] fac_data_stage1;
-    logic         reset_stage1;
-    logic         tone_valid_stage2;
-    logic [47:0]  tone_data_stage2;
-    logic [9:0]   tone_addr_stage2;
-    logic [21:0]  tone_cfg_stage2;
-    logic         tone_first_stage2;
-    logic         fac_valid_stage2;
-    logic [9:0]   fac_addr_stage2;
-    logic [127:0] fac_data_stage2;
-    logic         reset_stage2;
+    logic [1:0]   tone_valid_stage;
+    logic [47:0]  tone_data_stage;
+    logic [9:0]   tone_addr_stage;
+    logic [21:0]  tone_cfg_stage;
+    logic         tone_first_stage;
+    logic [1:0]   fac_valid_stage;
+    logic [9:0]   fac_addr_stage;
+    logic [127:0] fac_data_stage;
+    logic [1:0]   reset_stage1;
+    logic [1:0]   reset_stage2;
 
-    // Return
-    logic         llr_valid_stage1;
-    logic [143:0] llr_data_stage1;
-    logic         llr_first_stage1;
-    logic         llr_valid_stage2;
-    logic [143:0] llr_data_stage2;
-    logic         llr_first_stage2;
+    // Return: each tile's word is gated by its own valid, so the pair's word is the OR of the two.
+    logic [1:0]   llr_valid_stage;
+    logic [143:0] llr_data_stage;
+    logic         llr_first_stage;
 
     always_ff @(posedge clk) begin
       if (!top_rst_n) begin
-        tone_valid_stage1 <= 1'b0;
-        tone_valid_stage2 <= 1'b0;
-        fac_valid_stage1 <= 1'b0;
-        fac_valid_stage2 <= 1'b0;
-        llr_valid_stage1 <= 1'b0;
-        llr_valid_stage2 <= 1'b0;
+        tone_valid_stage <= 2'd0;
+        fac_valid_stage <= 2'd0;
+        llr_valid_stage <= 2'd0;
       end else begin
-        tone_valid_stage1 <= tone_valid_in[tile];
-        tone_valid_stage2 <= tone_valid_stage1;
-        fac_valid_stage1 <= fac_valid_in[tile];
-        fac_valid_stage2 <= fac_valid_stage1;
-        llr_valid_stage1 <= llr_valid_in[tile];
-        llr_valid_stage2 <= llr_valid_stage1;
+        tone_valid_stage <= root_tone_valid[Right:Left];
+        fac_valid_stage <= root_fac_valid[Right:Left];
+        llr_valid_stage <= llr_valid_in[Right:Left];
       end
     end
 
     always_ff @(posedge clk) begin
-      tone_data_stage1 <= tone_data_in;
-      tone_addr_stage1 <= tone_addr_in;
-      tone_cfg_stage1 <= tone_cfg_in;
-      tone_first_stage1 <= tone_first_in;
-      fac_addr_stage1 <= fac_addr_in;
-      fac_data_stage1 <= fac_data_in;
-      tone_data_stage2 <= tone_data_stage1;
-      tone_addr_stage2 <= tone_addr_stage1;
-      tone_cfg_stage2 <= tone_cfg_stage1;
-      tone_first_stage2 <= tone_first_stage1;
-      fac_addr_stage2 <= fac_addr_stage1;
-      fac_data_stage2 <= fac_data_stage1;
-      llr_data_stage1 <= llr_data_in[tile];
-      llr_first_stage1 <= llr_first_in[tile];
-      llr_data_stage2 <= llr_data_stage1;
-      llr_first_stage2 <= llr_first_stage1;
+      tone_data_stage <= root_tone_data;
+      tone_addr_stage <= root_tone_addr;
+      tone_cfg_stage <= root_tone_cfg;
+      tone_first_stage <= root_tone_first;
+      fac_addr_stage <= root_fac_addr;
+      fac_data_stage <= root_fac_data;
+      llr_data_stage <= ({144{llr_valid_in[Left]}} & llr_data_in[Left])
+                      | ({144{llr_valid_in[Right]}} & llr_data_in[Right]);
+      llr_first_stage <= (llr_valid_in[Left] & llr_first_in[Left])
+                       | (llr_valid_in[Right] & llr_first_in[Right]);
     end
 
     always_ff @(posedge clk) begin
-      reset_stage1 <= reset_root_second;
+      reset_stage1 <= {2{reset_root_second}};
       reset_stage2 <= reset_stage1;
     end
 
-    assign tone_valid[tile] = tone_valid_stage2;
-    assign tone_data[tile] = tone_data_stage2;
-    assign tone_addr[tile] = tone_addr_stage2;
-    assign tone_cfg[tile] = tone_cfg_stage2;
-    assign tone_first[tile] = tone_first_stage2;
-    assign fac_valid[tile] = fac_valid_stage2;
-    assign fac_addr[tile] = fac_addr_stage2;
-    assign fac_data[tile] = fac_data_stage2;
-    assign tile_rst_n[tile] = reset_stage2;
-    assign llr_valid[tile] = llr_valid_stage2;
-    assign llr_data[tile] = llr_data_stage2;
-    assign llr_first[tile] = llr_first_stage2;
+    for (genvar side = 0; side < 2; side++) begin : g_side
+      assign tone_valid[Left + side] = tone_valid_stage[side];
+      assign tone_data[Left + side] = tone_data_stage;
+      assign tone_addr[Left + side] = tone_addr_stage;
+      assign tone_cfg[Left + side] = tone_cfg_stage;
+      assign tone_first[Left + side] = tone_first_stage;
+      assign fac_valid[Left + side] = fac_valid_stage[side];
+      assign fac_addr[Left + side] = fac_addr_stage;
+      assign fac_data[Left + side] = fac_data_stage;
+      assign tile_rst_n[Left + side] = reset_stage2[side];
+    end
 
+    assign pair_llr_valid[pair] = llr_valid_stage;
+    assign pair_llr_data[pair] = llr_data_stage;
+    assign pair_llr_first[pair] = llr_first_stage;
+  end
+
+  // RETURN ROOT STAGE
+  // A pair's word is zero in a cycle without its valid, so the root ORs the two pairs.
+  logic [3:0]   root_llr_valid;
+  logic [143:0] root_llr_data;
+  logic         root_llr_first;
+
+  always_ff @(posedge clk) begin
+    if (!top_rst_n) begin
+      root_llr_valid <= 4'd0;
+    end else begin
+      root_llr_valid <= {pair_llr_valid[1], pair_llr_valid[0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    root_llr_data <= pair_llr_data[0] | pair_llr_data[1];
+    root_llr_first <= pair_llr_first[0] | pair_llr_first[1];
+  end
+
+  assign llr_valid = root_llr_valid;
+  for (genvar tile = 0; tile < 4; tile++) begin : g_return
+    assign llr_data[tile] = root_llr_data;
+    assign llr_first[tile] = root_llr_first;
   end
 
 endmodule

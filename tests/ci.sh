@@ -44,6 +44,7 @@ step bench_mimo_detector signoff run signoff/mimo_detector.toml -j 4 --only lock
 # as written (a listed miss), and make xcheck runs both forms.
 step own_checks_bad make own-checks-bad
 step scan_cases make scan-sim-case scan-sim-bad
+step spine_rule make spine-rule-bad spine-rule-good
 step xcheck make xcheck XCHECK_FORMS=elaborated
 
 # PARTITION THROUGH GLOBAL PLACEMENT

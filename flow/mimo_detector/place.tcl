@@ -8,8 +8,15 @@ foreach channel $::plain_channels {
   create_blockage -region $channel
 }
 
+# The spine's partial blockage served global placement only.
+foreach blockage [$::block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # SPINE AND ROOT GUIDES
-# The spine registers of each tile belong in the spine beside its pair, and the merge and the routing
+# The spine registers of each pair belong in the spine beside that pair, and the merge and the routing
 # registers at the leg's upper right corner beside the notch, where the spine starts. Registers are
 # found by their hierarchical names, which flat synthesis keeps (with escaped brackets). After global
 # placement each one outside its box is moved to the box's nearest edge, and detailed placement
@@ -47,9 +54,9 @@ set halo_x $::env(PARTITION_HALO_X)
 set halo_y $::env(PARTITION_HALO_Y)
 set spine_x1 [expr {$::spine_left + $halo_x}]
 set spine_x2 [expr {$::spine_right - $halo_x}]
-guide spine_near {u_spine.g_tile?0?.* u_spine.g_tile?1?.*} [list $spine_x1 \
+guide spine_near {u_spine.g_pair?0?.*} [list $spine_x1 \
   [expr {$::band_bottom + $halo_y}] $spine_x2 [expr {$::band_bottom + $::tile_height - $halo_y}]]
-guide spine_far {u_spine.g_tile?2?.* u_spine.g_tile?3?.*} [list $spine_x1 \
+guide spine_far {u_spine.g_pair?1?.*} [list $spine_x1 \
   [expr {$::far_bottom + $halo_y}] $spine_x2 [expr {$::far_bottom + $::tile_height - $halo_y}]]
 
 # The port registers and their gates were fixed at their pins for global placement (place_ports.tcl).
@@ -59,6 +66,6 @@ foreach name $::anchored_names {
 
 set root_width [expr {$::leg_right - $::margin_x - $::tile_width / 2}]
 set root_height [expr {$::band_height / 3}]
-guide root {u_merge.* u_merge_gate* u_obs.route_* u_factor.route_* u_spine.reset_*} [list \
+guide root {u_merge.* u_merge_gate* u_obs.route_* u_factor.route_* u_spine.reset_* u_spine.root_*} [list \
   [expr {$::leg_right - $root_width}] [expr {$::band_bottom - $root_height}] $::leg_right \
   [expr {$::band_bottom - $halo_y}]]

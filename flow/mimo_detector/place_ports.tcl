@@ -136,3 +136,11 @@ foreach cell $logic {
 set ::anchored_names [lmap item $anchored {[lindex $item 0] getName}]
 puts "Port registers: [expr {[llength $anchored] - $gates}] fixed at the west edge\
   ([llength $unplaced] at the median pin height), with $gates gates that serve only them"
+
+# SPINE DENSITY FOR GLOBAL PLACEMENT
+# Left open, the spine beside the pairs fills with the merge's logic, and the root guide then stacks the
+# merge's registers in the few microns where the spine meets the leg, too dense to route. A partial
+# blockage holds the global placer to a fifth of the spine's area; place.tcl removes it before the
+# guides and legalization.
+create_blockage -region [list $::spine_left $::band_bottom $::spine_right [expr {$::die_height - $::margin_y}]] \
+  -max_density 20
