@@ -157,15 +157,19 @@ These came from runs, not from reading the plan.
        leave no horizontal track below M8, so the top's global route does not
        converge under the limit of M7.
      - high
-     - Open. Either the spine widens to about 45 um, or the forward lines
-       become one bus tapped at each pair with a narrower return path.
-     - the top's global route (run 4 of the top)
+     - The forward lines are one bus, registered at the root and again
+       beside each pair, and the return lines are one bus, each pair's stage
+       taking the word of its valid tile and the root ORing the pairs. The
+       spine asserts that at most one tile delivers in any cycle.
+     - the top's global route (run 5 of the top); ``make spine-rule-bad``
+       for the assertion
    * - F2
      - The top's scan inputs reach u_tile0's first scan flop across the leg,
        and the SDFH's SI arcs are timed in ``func`` too, so ``scan_in`` misses
        its functional budget by up to 107 ps in flat timing.
      - medium
-     - Open. The top's own segment can head each chain, so that ``scan_in``
-       lands on a flop beside its pin.
+     - Each chain starts at the top's flop nearest its ``scan_in`` pin and
+       then runs through the four partitions and the rest of the top's
+       segment, so the long way to u_tile0 is between two registers.
      - ``make flat-timing`` at SS in ``func``
 

@@ -1,8 +1,9 @@
 source flow/mimo_detector/setup.tcl
 
 # SCAN CHAINS BY LOCATION
-# Chain k runs from scan_in[k] through u_tile0 to u_tile3 and then through the top's own segment to
-# scan_out[k]. A DLLx1 lockup latch on clk stands before each partition after the first and before the
+# Chain k runs from scan_in[k] through one flop of the top beside that pin, u_tile0 to u_tile3 and then
+# through the rest of the top's own segment to scan_out[k]. The head flop keeps the long way from the
+# leg's west edge to u_tile0 between two registers, since the SDFH's SI arcs are timed in func too. A DLLx1 lockup latch on clk stands before each partition after the first and before the
 # top's segment, so the skew between the partitions' trees and the top's cannot break shift hold. Each
 # latch sits beside the pin that it feeds, which leaves the half cycle after it short.
 #
@@ -103,6 +104,29 @@ foreach inst [$block getInsts] {
 }
 set spine [lmap item [lsort -integer -decreasing -index 0 $spine] {lindex $item 1}]
 set leg [lmap item [lsort -integer -decreasing -index 0 $leg] {lindex $item 1}]
+
+# HEAD FLOPS
+# Each chain's head is the leg flop nearest its scan_in pin, taken out of the leg before the bands.
+set heads {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL"} { utl::error FLW 956 "No port scan_in\[$chain\]" }
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach flop $leg {
+    lassign [inst_xy $flop] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  lappend heads [lindex $leg $best]
+  set leg [lreplace $leg $best $best]
+}
 set count [expr {[llength $spine] + [llength $leg]}]
 if {[llength $leg] < $chains} { utl::error FLW 951 "Only [llength $leg] scan flops in the leg" }
 
@@ -131,7 +155,33 @@ if {$first != [llength $leg]} { utl::error FLW 952 "Leg bands took $first of [ll
 # STITCHING
 set lockups 0
 set ::stripped 0
+set entries {}
 for {set chain 0} {$chain < $chains} {incr chain} {
+  # Port to the head flop to the first partition. The port's own buffer stays; buffers that earlier
+  # repair strung after it are taken out.
+  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set entry $port_net
+  set port_loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend port_loads $iterm }
+  }
+  if {[llength $port_loads] == 1} {
+    set port_buffer [[lindex $port_loads 0] getInst]
+    if {[string match "BUF*" [[$port_buffer getMaster] getName]]} {
+      set entry [[$port_buffer findITerm Y] getNet]
+      strip_buffers $entry
+    }
+  }
+  set sink [tile_pin u_tile0 "scan_in\[$chain\]"]
+  if {[$sink getNet] ne $entry} { utl::error FLW 957 "scan_in\[$chain\] does not reach u_tile0" }
+  set head [lindex $heads $chain]
+  set si [$head findITerm SI]
+  $si disconnect
+  $si connect $entry
+  lappend entries $entry
+  $sink disconnect
+  $sink connect [[$head findITerm QN] getNet]
+
   # Partition to partition
   foreach from {u_tile0 u_tile1 u_tile2} to {u_tile1 u_tile2 u_tile3} {
     set source [[tile_pin $from "scan_out\[$chain\]"] getNet]
@@ -186,12 +236,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [llength $segment] {*}[lmap value [concat [inst_xy [lindex $segment 0]] [inst_xy [lindex $segment end]]] \
     {expr {double($value) / $dbu}}]]
 }
-puts "Scan stitch: $count flops of the top in $chains chains ([llength $spine] in the spine),\
-  $lockups lockup latches, $::stripped old buffers removed"
+puts "Scan stitch: [expr {$count + [llength $heads]}] flops of the top in $chains chains\
+  ([llength $heads] heads, [llength $spine] in the spine), $lockups lockup latches,\
+  $::stripped old buffers removed"
 
 # CHAIN CHECK
-# Every SI must now hang on another flop's QN or on a lockup latch.
+# Every SI must now hang on another flop's QN or on a lockup latch, and each head's on its port.
 set loose 0
+foreach head $heads entry $entries {
+  if {[[$head findITerm SI] getNet] ne $entry} { incr loose }
+}
 foreach flop [concat $spine $leg] {
   set net [[$flop findITerm SI] getNet]
   set driver [$net getFirstOutput]
