@@ -3,7 +3,8 @@
 # rtl/spine.sv, and both builds take the workload run. The far-late spine must stop that run at the
 # return rule's assertion, and rtl/spine.sv must pass it.
 SPINE_RULE_BUILD = $(BUILD)/spine_rule
-SPINE_RULE_CASE = tests/cases/spine_far_late.sv
+SPINE_RULE_PATCH = tests/cases/spine_far_late.patch
+SPINE_RULE_CASE = $(SPINE_RULE_BUILD)/spine_far_late.sv
 SPINE_RULE_SPINE = rtl/spine.sv
 SPINE_RULE_RUN = +test=workload +case=workload
 SPINE_RULE_THREADS = 4
@@ -39,9 +40,15 @@ define spine-rule-bench
 endef
 
 # FAR-LATE SPINE
+# The case is rtl/spine.sv with the patch applied, so it follows every change to the real spine, and a
+# patch that no longer applies fails the target.
+$(SPINE_RULE_CASE): $(SPINE_RULE_SPINE) $(SPINE_RULE_PATCH)
+	mkdir -p $(@D)
+	patch -s -o - $(SPINE_RULE_SPINE) $(SPINE_RULE_PATCH) > $@.new && mv $@.new $@
+
 # The assertion is matched by the line of the RETURN RULE's assert in the case file and by the
 # spine's instance. A bench verdict, a time-out or a clean exit means that it did not fire.
-spine-rule-bad:
+spine-rule-bad: $(SPINE_RULE_CASE)
 	$(call spine-rule-bench,bad,$(SPINE_RULE_CASE))
 	@log=$(SPINE_RULE_BUILD)/bad/run.log; \
 	line=$$(awk '/RETURN RULE/ { rule = 1 } rule && /assert \(\$$onehot0\(llr_valid_in\)\);/ { print NR; exit }' \

@@ -67,36 +67,34 @@ det_tile-route:
 	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) route
 
 det_tile-gds:
-	rm -f $(DET_TILE_RESULTS)/*_pre_eco.*
+	rm -f $(DET_TILE_RESULTS)/*_pre_eco.* $(DET_TILE_RESULTS)/*_eco1.*
 	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) finish
 
 # ECO ON THE ROUTED PARTITION
-# The routed, filled database and its SPEF are kept as *_pre_eco, so the ECO
-# always starts from the router's result. It writes 6_1_fill.odb again, and
-# the final report and the GDS follow from it.
-det_tile-eco:
-	test -e $(DET_TILE_RESULTS)/6_1_fill_pre_eco.odb || { \
-	  cp $(DET_TILE_RESULTS)/6_1_fill.odb $(DET_TILE_RESULTS)/6_1_fill_pre_eco.odb && \
-	  cp $(DET_TILE_RESULTS)/6_1_fill.sdc $(DET_TILE_RESULTS)/6_1_fill_pre_eco.sdc && \
-	  cp $(DET_TILE_RESULTS)/6_final.spef $(DET_TILE_RESULTS)/6_final_pre_eco.spef; }
-	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) run RUN_SCRIPT=flow/det_tile/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_INPUT=6_1_fill_pre_eco ECO_SPEF=6_final_pre_eco.spef ECO_SETUP_MARGIN=5
-	! grep -n "^\[ERROR" $(DET_TILE_LOGS)/6_0_eco.log
-	test $(DET_TILE_RESULTS)/6_1_fill.odb -nt $(DET_TILE_RESULTS)/6_1_fill_pre_eco.odb
+# Each round keeps the database it starts from, with its SDC and SPEF, under a stem of its own, so a
+# round always starts from the same result. It writes 6_1_fill.odb again, and the final report and the
+# GDS follow from it. $(1) is the stem, $(2) the log, $(3) the setup margin in ps.
+define det-tile-eco-round
+	test -e $(DET_TILE_RESULTS)/$(1).odb || { \
+	  cp $(DET_TILE_RESULTS)/6_1_fill.odb $(DET_TILE_RESULTS)/$(1).odb && \
+	  cp $(DET_TILE_RESULTS)/6_1_fill.sdc $(DET_TILE_RESULTS)/$(1).sdc && \
+	  cp $(DET_TILE_RESULTS)/6_final.spef $(DET_TILE_RESULTS)/$(1).spef; }
+	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) run RUN_SCRIPT=flow/det_tile/eco.tcl RUN_LOG_NAME_STEM=$(2) \
+	  ECO_INPUT=$(1) ECO_SPEF=$(1).spef ECO_SETUP_MARGIN=$(3)
+	! grep -n "^\[ERROR" $(DET_TILE_LOGS)/$(2).log
+	test $(DET_TILE_RESULTS)/6_1_fill.odb -nt $(DET_TILE_RESULTS)/$(1).odb
 	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) do-6_report do-gds
+endef
+
+# The first round starts from the router's result, and a new first round voids the second.
+det_tile-eco:
+	rm -f $(DET_TILE_RESULTS)/6_1_fill_eco1.*
+	$(call det-tile-eco-round,6_1_fill_pre_eco,6_0_eco,5)
 
 # The second round starts from the first round's routed result. The first round lost about 6 ps
 # between its estimate and the extracted wires of the nets it touched, so this one repairs to 10 ps.
 det_tile-eco2:
-	test -e $(DET_TILE_RESULTS)/6_1_fill_eco1.odb || { \
-	  cp $(DET_TILE_RESULTS)/6_1_fill.odb $(DET_TILE_RESULTS)/6_1_fill_eco1.odb && \
-	  cp $(DET_TILE_RESULTS)/6_1_fill.sdc $(DET_TILE_RESULTS)/6_1_fill_eco1.sdc && \
-	  cp $(DET_TILE_RESULTS)/6_final.spef $(DET_TILE_RESULTS)/6_final_eco1.spef; }
-	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) run RUN_SCRIPT=flow/det_tile/eco.tcl RUN_LOG_NAME_STEM=6_0_eco2 \
-	  ECO_INPUT=6_1_fill_eco1 ECO_SPEF=6_final_eco1.spef ECO_SETUP_MARGIN=10
-	! grep -n "^\[ERROR" $(DET_TILE_LOGS)/6_0_eco2.log
-	test $(DET_TILE_RESULTS)/6_1_fill.odb -nt $(DET_TILE_RESULTS)/6_1_fill_eco1.odb
-	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) do-6_report do-gds
+	$(call det-tile-eco-round,6_1_fill_eco1,6_0_eco2,10)
 
 # Global route of the placed tile, for the congestion over the SRAM column.
 # An error under the GUI does not end the session, so the log is searched.
