@@ -101,3 +101,28 @@ pass, electrical and structure among them. Still failing: setup -5.75 ps at
 SS in func on 3 of 17,297 endpoints (-11.7 ps in all, LLR unit digit to sum
 paths), and the rtl check's one register ``g_engine[0].u_engine.valid_s0``.
 Size stays open. The figures are in runs/signoff.csv.
+
+Second ECO round
+----------------
+
+``make det_tile-eco2`` ran the same script on the first round's routed result
+and its SPEF, with a setup margin of 10 ps, since the first round had lost
+about 6 ps between its estimate and the extracted wires. It found 33 setup
+endpoints and 26 hold endpoints, resized 25 cells (20 of them threshold
+swaps), swapped the pins of 2 and added 26 hold buffers. The script found no
+wire on the 140 nets that it touched, so it removed none; the router then
+reported 687 violations in its first pass and 0 after its sixth (22 minutes,
+35 GB at 8 threads, 35 minutes for the whole stage), and the sign-off's
+routing and lvs checks pass on the result. Why the wires were not found on
+this database is not known.
+
+``signoff run signoff/det_tile.toml -j 8 --record`` after the second round
+(RTL of commit a497d78): SIGNOFF OPEN, 26 checks pass and size is open at
+99,447 cells. Setup is +8.6 ps and hold +9.8 ps over every mode and corner.
+The rtl check passes, after the RTL change that writes slot 0's valid as a
+constant; the first run after the round failed only on the pending row of
+that check, since removed. Power is 61.27 mW at TT (10.48 mW of it in the
+clock), the drop 0.72%, the mean clock arrival 318 ps at SS with 67 ps of
+skew. Mutants: 26 of 30 caught and 17 of 20 in control logic, inside the
+targets; the seven survivors are listed in doc/coverage.rst. The figures are
+in runs/signoff.csv.
