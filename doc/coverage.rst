@@ -30,3 +30,74 @@ netlists and is not counted here.
 
 Figures are from ``make coverage`` on the commit named in the README. The
 target runs in CI.
+
+Mutants
+-------
+
+The sign-off's mutant check of ``det_tile`` runs the twelve bench runs on each
+mutant. Seven mutants of the last draw survive, and none of them can change a
+port of ``mimo_detector`` under the specification's port rules, so no run was
+added for them. Five only open a clock gate more often or load a register in
+cycles whose value is never read. Two change an internal value that the
+squares of the metric path map back to the same result.
+
+Each survivor was applied by hand to a copy of the RTL and simulated on the
+bench with every top port and the four tiles' output ports recorded in every
+cycle. Against the unchanged RTL, the top ports were identical in every cycle
+of the twelve runs, from zero and all-ones start states, and of 60 more runs of
+the ``reset``, ``reset_load`` and ``stalls`` tests on other seeds, which place
+resets at other points of the traffic. The same comparison finds the two
+control faults named after the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change in behaviour
+     - Why no port shows it
+   * - 6, ``u_gate_trackers`` test enable stuck at 1
+     - The trackers' clock gate never closes, so the pre-reduction registers
+       load in idle cycles.
+     - The running minima and the tone context load under their own enables.
+       The pre-reduction registers are read only in the cycle after an active
+       engine output, when the gate is open anyway. The extra loads reach the
+       tile's ``llr_data`` only in cycles with ``llr_valid`` low, and the spine
+       takes a tile's word only with that tile's valid.
+   * - 12, engine 1, saturation of trial 2 in S2
+     - A trial of fine-index bit 3 below -2^18 is held as 2^18 - 1 instead of
+       -2^18.
+     - The trial enters the metrics only through a residual and its square.
+       A saturated trial plus the shifted ``r00`` gives a residual of -511 or
+       511, whose squares are equal. A SAT proof on the RTL's own functions
+       covers every 22-bit sum and every 18-bit offset.
+   * - 18, engine 1, ``active[3]`` inverted
+     - Engine 1 reports busy in nearly every cycle, so the engines' clock gate
+       rarely closes.
+     - Engine 1's ``active`` bits feed only its busy output. Engine 0's busy is
+       unchanged and already opens the gate in every cycle that a candidate
+       needs, and the extra loads happen while no engine output is read.
+   * - 25, engine 1, counter metrics, bit 1 of ``b & c`` stuck at 0
+     - The carry of bit 1 of the two squares in the 3:2 compressor is dropped.
+     - Both operands are squares, and bit 1 of a square is always 0, so the
+       AND is constant (proved by SAT). The same fault on bit 2, which drops a
+       carry of 8, fails six of the twelve runs.
+   * - 95, ``u_llr`` busy with ``valid_e27`` stuck at 1
+     - The LLR unit's clock gate never closes, so its output register loads
+       again in the cycle after each word.
+     - The tile's ``llr_data`` then changes only while its ``llr_valid`` is
+       low, and the spine gates each tile's word by its own valid.
+   * - 102, engine 1, reset condition of ``active`` inverted
+     - Engine 1's ``active`` is cleared at every edge outside reset, so its
+       busy is the issue signal alone.
+     - As for survivor 18, engine 0 keeps the gate open for every candidate,
+       and engine 1's ``out_active`` is not read.
+   * - 111, ``u_rotation``, load condition of ``out_r01re`` inverted
+     - The register loads in every cycle except the tone's ``valid_e6`` cycle.
+     - Its input is the factor store's read data, which loads once per tone,
+       four edges before the tone's load of the output register, and then
+       holds for at least 12 cycles by the tile's tone spacing. The value
+       loaded one edge early is therefore the same, and the candidate
+       generator reads the register only in the cycle after ``valid_e6``.
+
+The control faults that the comparison caught are the bit-2 carry above and
+a stuck bit 13 of the rotated ``y'1`` real part, which fails all twelve runs.

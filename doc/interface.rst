@@ -183,7 +183,9 @@ a flip-flop. The partition has no ready output and never stalls.
      - 1
      - copy of the tone's ``tone_first``
 
-That makes 387 pins, all on the spine edge.
+That makes 387 pins, all on the spine edge. ``llr_data`` and ``llr_first``
+hold a meaning only while ``llr_valid`` is high, and the tone and factor inputs
+only while their own valid is high, since the spine shares them between tiles.
 
 The partition relies on three rules, which ``mimo_detector`` keeps and
 ``det_tile`` asserts at its own ports:
