@@ -8,7 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # EXTRACTED PARASITICS AND BUDGETS AT THE TREE
 set ::clock_tree_built 1
-source $::env(DET_TILE_FLOW_SDC)
+source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)

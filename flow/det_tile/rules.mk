@@ -79,8 +79,8 @@ define det-tile-eco-round
 	  cp $(DET_TILE_RESULTS)/6_1_fill.odb $(DET_TILE_RESULTS)/$(1).odb && \
 	  cp $(DET_TILE_RESULTS)/6_1_fill.sdc $(DET_TILE_RESULTS)/$(1).sdc && \
 	  cp $(DET_TILE_RESULTS)/6_final.spef $(DET_TILE_RESULTS)/$(1).spef; }
-	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) run RUN_SCRIPT=flow/det_tile/eco.tcl RUN_LOG_NAME_STEM=$(2) \
-	  ECO_INPUT=$(1) ECO_SPEF=$(1).spef ECO_SETUP_MARGIN=$(3)
+	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=$(2) \
+	  ECO_INPUT=$(1) ECO_SPEF=$(1).spef ECO_SETUP_MARGIN=$(3) ECO_SDC=constraints/det_tile.sdc
 	! grep -n "^\[ERROR" $(DET_TILE_LOGS)/$(2).log
 	test $(DET_TILE_RESULTS)/6_1_fill.odb -nt $(DET_TILE_RESULTS)/$(1).odb
 	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) do-6_report do-gds

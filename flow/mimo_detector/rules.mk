@@ -18,7 +18,7 @@ MIMO_DETECTOR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(MIMO_DETECTOR_DONT_USE)"
 
 .PHONY: mimo_detector-views mimo_detector-synth mimo_detector-floorplan mimo_detector-place mimo_detector-run \
-	mimo_detector-cts mimo_detector-route mimo_detector-gds mimo_detector-gds-merge mimo_detector-check-gds \
+	mimo_detector-cts mimo_detector-route mimo_detector-gds mimo_detector-eco mimo_detector-gds-merge mimo_detector-check-gds \
 	mimo_detector-image mimo_detector-early mimo_detector-check-floorplan check-floorplan check-floorplan-bad
 
 # The partition's views must exist before the top can start.
@@ -47,7 +47,22 @@ mimo_detector-route: mimo_detector-views
 	$(MIMO_DETECTOR_ORFS) route
 
 mimo_detector-gds: mimo_detector-views
+	rm -f $(MIMO_DETECTOR_RESULTS)/*_pre_eco.*
 	$(MIMO_DETECTOR_ORFS) finish
+	$(MAKE) --no-print-directory mimo_detector-check-gds
+
+# ECO ON THE ROUTED TOP
+# The same script as the partition's rounds, from the router's result kept as 6_1_fill_pre_eco.
+mimo_detector-eco: mimo_detector-views
+	test -e $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_eco.odb || { \
+	  cp $(MIMO_DETECTOR_RESULTS)/6_1_fill.odb $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_eco.odb && \
+	  cp $(MIMO_DETECTOR_RESULTS)/6_1_fill.sdc $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_eco.sdc && \
+	  cp $(MIMO_DETECTOR_RESULTS)/6_final.spef $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_eco.spef; }
+	$(MIMO_DETECTOR_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_INPUT=6_1_fill_pre_eco ECO_SPEF=6_1_fill_pre_eco.spef ECO_SETUP_MARGIN=5 ECO_SDC=constraints/mimo_detector.sdc
+	! grep -n "^\[ERROR" $(MIMO_DETECTOR_BUILD)/logs/6_0_eco.log
+	test $(MIMO_DETECTOR_RESULTS)/6_1_fill.odb -nt $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_eco.odb
+	$(MIMO_DETECTOR_ORFS) do-6_report do-gds
 	$(MAKE) --no-print-directory mimo_detector-check-gds
 
 # The merge alone, for a partition GDS that came after the top's layout.
