@@ -168,8 +168,10 @@ These came from runs, not from reading the plan.
        and the SDFH's SI arcs are timed in ``func`` too, so ``scan_in`` misses
        its functional budget by up to 107 ps in flat timing.
      - medium
-     - Each chain starts at the top's flop nearest its ``scan_in`` pin and
-       then runs through the four partitions and the rest of the top's
-       segment, so the long way to u_tile0 is between two registers.
+     - Each chain enters through a register of its own beside its
+       ``scan_in`` pin, so the long way to u_tile0 is between two registers.
+       The entry registers and the lockup latches are in the top's RTL, so
+       that the partitions' ``scan_in`` pins match between the RTL and the
+       netlist.
      - ``make flat-timing`` at SS in ``func``
 

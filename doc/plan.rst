@@ -594,10 +594,13 @@ The partition's chains are stitched by location after global placement. The
 flops are cut into eight bands of equal count from north to south, and each
 chain runs west through the upper half of its band and back east through the
 lower half, so it starts and ends near its pins on the east edge. SDFH has
-only an inverted output, so the data inverts at every stage. A DLLx1 lockup
-latch, open while the clock is low, sits where a top chain leaves one
-partition for the next and where it enters the top's segment.
+only an inverted output, so the data inverts at every stage.
 Each tile has eight chains, and the top's eight chains pass through the four
-tiles in turn and end in the top's own segment. Shift runs at 100 MHz in the
+tiles in turn and end in the top's own segment. The top's RTL holds the parts
+of its chains that cross the partitions' ports: an entry register for each
+``scan_in`` bit, placed beside its pin, and a lockup latch, open while the
+clock is low, where a chain leaves a partition. The flow places each latch
+beside the pin that it feeds and stitches the top's own segment after
+placement. Shift runs at 100 MHz in the
 mode ``shift``. ``test_mode`` bypasses the reset synchronizer and holds no
 functional state. Clock gates open on ``scan_en``.

@@ -146,17 +146,40 @@ module mimo_detector (
     .llr_first     (return_first)
   );
 
-  // TILES
-  // Chain k runs from scan_in[k] through the tiles in order. The top's own segment is stitched in
-  // after placement, between the last tile and scan_out[k].
+  // SCAN
+  // Chain k enters through a register beside its scan_in pin and passes from each tile to the next
+  // through a latch that is open while clk is low, so that skew between the tiles' trees and the top's
+  // cannot break shift hold. The top's own segment is stitched in after placement, between the last
+  // latch and scan_out[k].
+  logic [7:0]      scan_entry;
   logic [3:0][7:0] tile_scan_out;
+  logic [7:0]      scan_lockup_tile1;
+  logic [7:0]      scan_lockup_tile2;
+  logic [7:0]      scan_lockup_tile3;
+  logic [7:0]      scan_lockup_top;
 
+  always_ff @(posedge clk) begin
+    scan_entry <= scan_in;
+  end
+
+  always_latch begin
+    if (!clk) begin
+      scan_lockup_tile1 <= tile_scan_out[0];
+      scan_lockup_tile2 <= tile_scan_out[1];
+      scan_lockup_tile3 <= tile_scan_out[2];
+      scan_lockup_top <= tile_scan_out[3];
+    end
+  end
+
+  assign scan_out = scan_lockup_top;
+
+  // TILES
   det_tile u_tile0 (
     .clk        (clk),
     .rst_n      (tile_rst_n[0]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_in),
+    .scan_in    (scan_entry),
     .scan_out   (tile_scan_out[0]),
     .tone_valid (tile_tone_valid[0]),
     .tone_data  (tile_tone_data[0]),
@@ -176,7 +199,7 @@ module mimo_detector (
     .rst_n      (tile_rst_n[1]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (tile_scan_out[0]),
+    .scan_in    (scan_lockup_tile1),
     .scan_out   (tile_scan_out[1]),
     .tone_valid (tile_tone_valid[1]),
     .tone_data  (tile_tone_data[1]),
@@ -196,7 +219,7 @@ module mimo_detector (
     .rst_n      (tile_rst_n[2]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (tile_scan_out[1]),
+    .scan_in    (scan_lockup_tile2),
     .scan_out   (tile_scan_out[2]),
     .tone_valid (tile_tone_valid[2]),
     .tone_data  (tile_tone_data[2]),
@@ -216,7 +239,7 @@ module mimo_detector (
     .rst_n      (tile_rst_n[3]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (tile_scan_out[2]),
+    .scan_in    (scan_lockup_tile3),
     .scan_out   (tile_scan_out[3]),
     .tone_valid (tile_tone_valid[3]),
     .tone_data  (tile_tone_data[3]),
@@ -259,8 +282,5 @@ module mimo_detector (
     .llr_first     (llr_first),
     .llr_ready     (llr_ready)
   );
-
-  // SCAN
-  assign scan_out = tile_scan_out[3];
 
 endmodule

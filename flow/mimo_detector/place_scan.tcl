@@ -1,11 +1,11 @@
 source flow/mimo_detector/setup.tcl
 
 # SCAN CHAINS BY LOCATION
-# Chain k runs from scan_in[k] through one flop of the top beside that pin, u_tile0 to u_tile3 and then
-# through the rest of the top's own segment to scan_out[k]. The head flop keeps the long way from the
-# leg's west edge to u_tile0 between two registers, since the SDFH's SI arcs are timed in func too. A DLLx1 lockup latch on clk stands before each partition after the first and before the
-# top's segment, so the skew between the partitions' trees and the top's cannot break shift hold. Each
-# latch sits beside the pin that it feeds, which leaves the half cycle after it short.
+# Chain k runs from scan_in[k] through the RTL's entry register, u_tile0 to u_tile3 with the RTL's
+# lockup latches between them, the latch after u_tile3, and then the top's own segment to scan_out[k].
+# The entry register and each latch are moved beside the pin that they serve, which leaves the long
+# wires between registers and the half cycle after each latch short. The entry register's SI takes
+# scan_in too, so that it passes the chain's bit in both modes.
 #
 # The segment first takes the spine's flops from north to south, dealt to the chains in turn, and then
 # one band of the leg per chain from north to south, each crossed from east to west in columns. The
@@ -15,8 +15,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains 8
 set column [expr {int(6.0 * $dbu)}]
-set ::clock_net [[$block findBTerm clk] getNet]
-set ::lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
 
 proc inst_xy {inst} {
   set box [$inst getBBox]
@@ -47,16 +45,34 @@ proc serpentine {flops column} {
   return $ordered
 }
 
-# A lockup latch on clk beside the point (x, y), clamped into the spine's rows.
-proc add_lockup {name x y} {
+# An instance of the RTL found by its name without escapes, which must match exactly one.
+proc find_one {pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} { lappend found $inst }
+  }
+  if {[llength $found] != 1} { utl::error FLW 958 "[llength $found] instances match $pattern" }
+  return [lindex $found 0]
+}
+
+# The lockup latch that a partition's scan_out net feeds, found by its D pin, since synthesis names the
+# last latch of a chain after the port that it drives.
+proc lockup_on {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match "DLL*" [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Moves a lockup latch beside the point (x, y), clamped into the spine's rows.
+proc place_lockup {latch x y} {
   set halo [um_to_dbu $::env(PARTITION_HALO_X)]
   set left [expr {[um_to_dbu $::spine_left] + $halo}]
-  set right [expr {[um_to_dbu $::spine_right] - $halo - [$::lockup_master getWidth]}]
-  set latch [odb::dbInst_create $::block $::lockup_master $name]
-  [$latch findITerm CLK] connect $::clock_net
+  set right [expr {[um_to_dbu $::spine_right] - $halo - [[$latch getMaster] getWidth]}]
   $latch setLocation [expr {min(max($x, $left), $right)}] $y
   $latch setPlacementStatus PLACED
-  return $latch
 }
 
 # Buffers that earlier repair strung on a net with one load are taken out, up to a port's own buffer.
@@ -95,6 +111,7 @@ set spine {}
 set leg {}
 foreach inst [$block getInsts] {
   if {![string match "SDFH*" [[$inst getMaster] getName]]} { continue }
+  if {[string match "scan_entry*" [string map {\\ {}} [$inst getName]]]} { continue }
   lassign [inst_xy $inst] x y
   if {$y > [um_to_dbu $::band_bottom]} {
     lappend spine [list $y $inst]
@@ -105,28 +122,6 @@ foreach inst [$block getInsts] {
 set spine [lmap item [lsort -integer -decreasing -index 0 $spine] {lindex $item 1}]
 set leg [lmap item [lsort -integer -decreasing -index 0 $leg] {lindex $item 1}]
 
-# HEAD FLOPS
-# Each chain's head is the leg flop nearest its scan_in pin, taken out of the leg before the bands.
-set heads {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set bterm [$block findBTerm "scan_in\[$chain\]"]
-  if {$bterm eq "NULL"} { utl::error FLW 956 "No port scan_in\[$chain\]" }
-  lassign [$bterm getFirstPinLocation] found pin_x pin_y
-  set best -1
-  set best_distance 0
-  set index 0
-  foreach flop $leg {
-    lassign [inst_xy $flop] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best < 0 || $distance < $best_distance} {
-      set best $index
-      set best_distance $distance
-    }
-    incr index
-  }
-  lappend heads [lindex $leg $best]
-  set leg [lreplace $leg $best $best]
-}
 set count [expr {[llength $spine] + [llength $leg]}]
 if {[llength $leg] < $chains} { utl::error FLW 951 "Only [llength $leg] scan flops in the leg" }
 
@@ -156,66 +151,48 @@ if {$first != [llength $leg]} { utl::error FLW 952 "Leg bands took $first of [ll
 set lockups 0
 set ::stripped 0
 set entries {}
+set row [um_to_dbu $::y_grid]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  # Port to the head flop to the first partition. The port's own buffer stays; buffers that earlier
-  # repair strung after it are taken out.
-  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set entry $port_net
-  set port_loads {}
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal]} { lappend port_loads $iterm }
-  }
-  if {[llength $port_loads] == 1} {
-    set port_buffer [[lindex $port_loads 0] getInst]
-    if {[string match "BUF*" [[$port_buffer getMaster] getName]]} {
-      set entry [[$port_buffer findITerm Y] getNet]
-      strip_buffers $entry
-    }
-  }
-  set sink [tile_pin u_tile0 "scan_in\[$chain\]"]
-  if {[$sink getNet] ne $entry} { utl::error FLW 957 "scan_in\[$chain\] does not reach u_tile0" }
-  set head [lindex $heads $chain]
-  set si [$head findITerm SI]
+  # Entry register beside the scan_in pin
+  set entry [find_one "scan_entry?$chain?*"]
+  set data [[$entry findITerm D] getNet]
+  set si [$entry findITerm SI]
   $si disconnect
-  $si connect $entry
+  $si connect $data
   lappend entries $entry
-  $sink disconnect
-  $sink connect [[$head findITerm QN] getNet]
+  lassign [[$block findBTerm "scan_in\[$chain\]"] getFirstPinLocation] found pin_x pin_y
+  $entry setLocation [um_to_dbu [expr {$::margin_x + 2.16}]] [expr {($pin_y / $row) * $row}]
+  $entry setPlacementStatus PLACED
+  set out [[$entry findITerm QN] getNet]
+  strip_buffers $out
 
-  # Partition to partition
-  foreach from {u_tile0 u_tile1 u_tile2} to {u_tile1 u_tile2 u_tile3} {
+  # Partition to partition, and the last partition to the top's segment
+  set segment [dict get $segments $chain]
+  foreach from {u_tile0 u_tile1 u_tile2 u_tile3} to {u_tile1 u_tile2 u_tile3 top} {
     set source [[tile_pin $from "scan_out\[$chain\]"] getNet]
-    set sink [tile_pin $to "scan_in\[$chain\]"]
-    if {$source ne "NULL"} { strip_buffers $source }
-    if {$source eq "NULL" || [$sink getNet] ne $source} {
-      utl::error FLW 953 "$from scan_out\[$chain\] does not reach $to"
+    if {$source eq "NULL"} { utl::error FLW 954 "$from scan_out\[$chain\] is unconnected" }
+    strip_buffers $source
+    set latch [lockup_on $source]
+    if {$latch eq ""} { utl::error FLW 953 "$from scan_out\[$chain\] reaches no lockup latch" }
+    if {$to eq "top"} {
+      lassign [[[lindex $segment 0] findITerm SI] getAvgXY] found x y
+    } else {
+      set sink [tile_pin $to "scan_in\[$chain\]"]
+      lassign [$sink getAvgXY] found x y
     }
-    lassign [$sink getAvgXY] found x y
-    set latch [add_lockup "scan_lockup_${to}_chain$chain" $x $y]
-    [$latch findITerm D] connect $source
-    set held [odb::dbNet_create $block "scan_lockup_${to}_chain${chain}_q"]
-    [$latch findITerm Q] connect $held
-    $sink disconnect
-    $sink connect $held
+    set held [[$latch findITerm Q] getNet]
+    strip_buffers $held
+    if {$to ne "top" && [$sink getNet] ne $held} { utl::error FLW 959 "[$latch getName] does not reach $to" }
+    place_lockup $latch $x $y
     incr lockups
   }
 
-  # Last partition to the top's segment
-  set segment [dict get $segments $chain]
-  set tile_out [tile_pin u_tile3 "scan_out\[$chain\]"]
-  set port_net [$tile_out getNet]
-  if {$port_net eq "NULL"} { utl::error FLW 954 "u_tile3 scan_out\[$chain\] is unconnected" }
-  strip_buffers $port_net
-  lassign [[[lindex $segment 0] findITerm SI] getAvgXY] found x y
-  set latch [add_lockup "scan_lockup_top_chain$chain" $x $y]
-  set entry [odb::dbNet_create $block "scan_lockup_top_chain${chain}_d"]
-  $tile_out disconnect
-  $tile_out connect $entry
-  [$latch findITerm D] connect $entry
-  set previous [odb::dbNet_create $block "scan_lockup_top_chain${chain}_q"]
-  [$latch findITerm Q] connect $previous
-  incr lockups
-
+  # The latch's loads, the scan_out port's buffer, move to the segment's last flop.
+  set port_loads {}
+  foreach iterm [$held getITerms] {
+    if {[$iterm isInputSignal]} { lappend port_loads $iterm }
+  }
+  set previous $held
   foreach flop $segment {
     set si [$flop findITerm SI]
     $si disconnect
@@ -223,28 +200,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [[$flop findITerm QN] getNet]
   }
 
-  # The port's buffer, or the port itself, moves to the last flop.
-  foreach iterm [$port_net getITerms] {
+  foreach iterm $port_loads {
     $iterm disconnect
     $iterm connect $previous
   }
-  foreach bterm [$port_net getBTerms] {
+  foreach bterm [$held getBTerms] {
     $bterm connect $previous
   }
-  odb::dbNet_destroy $port_net
   puts [format "Scan chain %d: %d flops of the top, from (%.1f, %.1f) to (%.1f, %.1f) um" $chain \
     [llength $segment] {*}[lmap value [concat [inst_xy [lindex $segment 0]] [inst_xy [lindex $segment end]]] \
     {expr {double($value) / $dbu}}]]
 }
-puts "Scan stitch: [expr {$count + [llength $heads]}] flops of the top in $chains chains\
-  ([llength $heads] heads, [llength $spine] in the spine), $lockups lockup latches,\
-  $::stripped old buffers removed"
+puts "Scan stitch: $count flops of the top in $chains chains ([llength $spine] in the spine),\
+  [llength $entries] entry registers and $lockups lockup latches placed, $::stripped old buffers removed"
 
 # CHAIN CHECK
-# Every SI must now hang on another flop's QN or on a lockup latch, and each head's on its port.
+# Every SI must now hang on another flop's QN or on a lockup latch, and each entry register's on its D.
 set loose 0
-foreach head $heads entry $entries {
-  if {[[$head findITerm SI] getNet] ne $entry} { incr loose }
+foreach entry $entries {
+  if {[[$entry findITerm SI] getNet] ne [[$entry findITerm D] getNet]} { incr loose }
 }
 foreach flop [concat $spine $leg] {
   set net [[$flop findITerm SI] getNet]
@@ -254,7 +228,7 @@ foreach flop [concat $spine $leg] {
     continue
   }
   set master [[[$driver getInst] getMaster] getName]
-  if {![string match "SDFH*" $master] && ![string match "DLLx1*" $master]} { incr loose }
+  if {![string match "SDFH*" $master] && ![string match "DLL*" $master]} { incr loose }
 }
 if {$loose > 0} { utl::error FLW 955 "$loose scan flops have an SI off the chains" }
 
