@@ -51,7 +51,7 @@ $(SPINE_RULE_CASE): $(SPINE_RULE_SPINE) $(SPINE_RULE_PATCH)
 spine-rule-bad: $(SPINE_RULE_CASE)
 	$(call spine-rule-bench,bad,$(SPINE_RULE_CASE))
 	@log=$(SPINE_RULE_BUILD)/bad/run.log; \
-	line=$$(awk '/RETURN RULE/ { rule = 1 } rule && /assert \(\$$onehot0\(llr_valid_in\)\);/ { print NR; exit }' \
+	line=$$(awk '/RETURN RULE/ { rule = 1 } rule && /assert \(/ { print NR; exit }' \
 	  $(SPINE_RULE_CASE)); \
 	status=$$(sed -n 's/^exit status //p' $$log); \
 	if [ -z "$$line" ]; then echo "spine-rule-bad: FAIL, no RETURN RULE assertion in $(SPINE_RULE_CASE)"; exit 1; fi; \

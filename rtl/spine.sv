@@ -90,7 +90,7 @@ module spine (
   // RETURN RULE
   always_ff @(posedge clk) begin
     if (top_rst_n) begin
-      assert ($onehot0(llr_valid_in));
+      assert ((llr_valid_in & (llr_valid_in - 4'd1)) == 4'd0);
     end
   end
 
