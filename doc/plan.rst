@@ -461,8 +461,12 @@ its lower right, where the LDPC decoder sits, is blocked on every layer.
   pair above it. Each pair is mirrored about the vertical spine, the left copy
   in R0 and the right copy in MY, so every partition pin faces the spine. Tiles
   0 and 1 form the near pair and tiles 2 and 3 the far pair.
-- The spine is a logic channel of about 20 um between the left and right
-  copies, with the forward and return registers beside each pair. The plain
+- The spine is a logic channel of 24.6 um between the left and right
+  copies, with the forward and return registers beside each pair. It was
+  planned at about 20 um. The partition's pins stand in dense groups (144 LLR
+  pins in 14 um), each pair register sits level with the pins that it serves,
+  and at 20 um the vertical tracks through those groups overflowed in global
+  route. The plain
   channel between the pairs is at most 12 um and holds no cells.
 - The leg spans from the west edge to just past the spine and is as tall as
   the band, so the spine root and the merge sit at its upper right corner,

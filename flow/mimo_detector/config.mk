@@ -46,7 +46,7 @@ export PARTITION_HALO_X    = 1.08
 export PARTITION_HALO_Y    = 0.54
 export MACRO_ROWS_HALO_X   = $(PARTITION_HALO_X)
 export MACRO_ROWS_HALO_Y   = $(PARTITION_HALO_Y)
-export SPINE_WIDTH         = 20
+export SPINE_WIDTH         = 24.6
 export CHANNEL_WIDTH       = 10.8
 
 # PLACEMENT
