@@ -101,3 +101,71 @@ control faults named after the table.
 
 The control faults that the comparison caught are the bit-2 carry above and
 a stuck bit 13 of the rotated ``y'1`` real part, which fails all twelve runs.
+
+The sign-off's mutant check of ``mimo_detector`` draws its own mutants over
+the whole top. Six of its last draw survived the twelve runs. Two of them
+could change the ports under the specification's port rules, and the bench
+now catches both. The other four cannot change a port. Each was applied by
+hand to a copy of the RTL, in the one instance that the draw names, and run
+on the probe bench described above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change in behaviour
+     - Outcome
+   * - 6, ``u_tile1.u_llr``, bit 0 of the rounded value inverted in the
+       lower limit test
+     - A field that rounds to exactly -32 leaves as -32 instead of -31. Any
+       other value gives the same result, since -31 is clamped to itself.
+     - Caught. The ``isolated`` case ends with a symbol of 4096-QAM on both
+       streams in which each tone of tile 1 has a scale chosen so that one
+       of its 24 fields rounds to -32 with a scale that is not a power of
+       two, so the range test does not saturate it first. A copy with the
+       fault on any one of the 24 fields fails the run, and the old runs
+       reached -32 only on 12 of them.
+   * - 14, ``u_tile0.u_gate_engines`` enable stuck at 1
+     - The engines' clock gate of tile 0 never closes, so the engine
+       registers load in idle cycles.
+     - Not visible. The engines' ``active`` pipeline runs on the free
+       clock, and the running minima load only in the cycle after engine
+       0's ``out_active``, when the gate is open anyway. The extra loads are
+       never read.
+   * - 25, ``u_tile3`` engine 1, lower limit of a 4096-QAM level residual
+       compared with -512
+     - A quotient of exactly -512 is passed on instead of being clamped to
+       -511. A SAT proof on the RTL's ``residual`` function shows that no
+       other input differs.
+     - Open. The residual is ``r - 7 r00`` and is read as a counter residual
+       only when the fine index is 2. Its square at -512 wraps to 0, so a
+       tone that meets the condition would change an LLR, but no stimulus
+       that reaches it has been built yet.
+   * - 27, ``u_tile3`` engine 0, bit 1 of the BPSK residual quotient
+       inverted in the upper limit test
+     - None. The limit is 511, and flipping bit 1 moves a value within its
+       aligned group of four, which never crosses 512.
+     - Equivalent. A SAT proof on the RTL's ``residual`` function against
+       the mutated copy covers every 22-bit input.
+   * - 93, ``u_factor``, ``~transfer`` stuck at 1 in the discard path of
+       ``fac_ready``
+     - Outside a window ``fac_ready`` stays high after a discarded word, so
+       a word with ``fac_first`` offered right after it is taken at once,
+       before the window has waited for the last admission.
+     - Caught. The bench now fails a load whose first word is taken fewer
+       than 6 cycles after the last admission, and the ``short`` case offers
+       a discarded word right after a tone and a short load right after
+       that word. The copy takes the first word 3 cycles after the
+       admission, and the unchanged RTL takes it after exactly 6.
+   * - 113, ``u_tile3.u_rotation``, load condition of ``out_cfg`` inverted
+     - The register loads in every cycle except the tone's ``valid_e6``
+       cycle.
+     - Not visible. Its input is the tile's tone buffer, which loads five
+       edges before the ``valid_e6`` edge and then holds for at least 12
+       cycles. The candidate generator reads the register only in the cycle
+       after ``valid_e6``, when it holds the same value.
+
+For survivors 14, 27 and 113 the top ports and the tiles' output ports were
+identical in every cycle of the twelve runs. In the ``reset`` run the
+comparison starts at its first reset, because the copies draw other random
+start states.

@@ -360,13 +360,15 @@ A factor load is the window from a word with ``fac_first`` to a word with
 ``fac_last``, and both flags may be on one word. No tone is admitted after the
 edge at which a word with ``fac_first`` is first offered, and a tone taken at
 that edge comes before the load. The first word of the load is taken no sooner
-than 6 cycles after the last admission. ``fac_ready`` then stays high, one
+than 6 cycles after the last admission, also when a discarded word comes just
+before it. ``fac_ready`` then stays high, one
 word a cycle, until the word with ``fac_last`` is taken, and admission reopens
 in the next cycle. Word j of
 the window goes to tile j mod 4 at address j div 4, and the count wraps after
 4096 words. A ``fac_first`` inside a window starts the count again.
 
-Outside a window, a factor word without ``fac_first`` is taken and discarded.
+Outside a window, a factor word without ``fac_first`` is taken and discarded,
+one word every 2 cycles, as on the observation port.
 A tone offered while a load is pending or under way is not taken until the
 word with ``fac_last`` has been taken.
 

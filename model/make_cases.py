@@ -383,6 +383,12 @@ def case_short(case):
     for count in (234, 234, 234, 234, 100, 7, 1, 3, 234):
         case.symbol(count, lambda i: random_snr(rng))
 
+        # A discarded word right after a tone and right before a load must not open the load early, so
+        # the load follows it at once. It rewrites the first words with the same factors.
+        if count == 7:
+            case.factor(channels[100].word)
+            case.load(channels, stop=8)
+
 
 def case_isolated(case):
     rng = case.rng
@@ -397,6 +403,38 @@ def case_isolated(case):
     case.symbol(32, 39, between=between)
     between(0)
     case.symbol(5, 39, between=between)
+
+    # one field of each tile 1 tone rounds to exactly -32, the first value the lower limit clamps
+    channels = [random_channel(rng) for _ in range(96)]
+    case.load(channels)
+    case.config(6, 6, 1, 16)
+    for i in range(96):
+        if i % 4 == 1:
+            word, llr_scale, noise_scale = lower_limit_tone(case, channels[i], i // 4)
+            case.config(6, 6, llr_scale, noise_scale)
+            case.tone_word(word)
+        else:
+            case.tone(i, i == 0, 39)
+
+
+def lower_limit_tone(case, channel, field):
+    """Observation and scales at which an LLR field of 4096-QAM rounds to -32 before saturation."""
+    for _ in range(1000):
+        word, _ = transmit(case.rng, channel, 6, 6, 39)
+        result = det.detect_tone(word, channel.word, det.pack_tone_cfg(6, 6, 1), case.engines)
+        m0, m1 = result.minima[field]
+        difference = m1 - m0
+        if difference >= 0:
+            continue
+        for llr_scale in range(255, 1, -1):
+            for noise_scale in range(2, 256):
+                scale = llr_scale * noise_scale
+                if scale & (scale - 1) and (difference * scale + 32768) // 65536 == -32:
+                    result = det.detect_tone(word, channel.word, det.pack_tone_cfg(6, 6, scale), case.engines)
+                    if result.llrs[field] != -det.LLR_MAX:
+                        raise det.CaseError("field %d of a lower-limit tone is %d" % (field, result.llrs[field]))
+                    return word, llr_scale, noise_scale
+    raise det.CaseError("no lower-limit tone for field %d" % field)
 
 
 def extreme_factor(rng, j):

@@ -16,6 +16,7 @@ module mimo_detector_tb;
   localparam int RESET_CYCLES   = 2;
   localparam int RELEASE_EDGES  = 12;
   localparam int LOAD_START_LIMIT = 32;
+  localparam int LOAD_AFTER_ADMIT = 6;
   localparam int PROGRESS_LIMIT = 1500;
   localparam int TAIL_CYCLES    = 200;
   localparam int RECORD_DEPTH   = 64;
@@ -190,6 +191,7 @@ module mimo_detector_tb;
   int      symbol_tone = 0;
   int      tile_count [TILES];
   longint  tile_last [TILES];
+  longint  last_admission = -1000;
   bit      load_pending = 1'b0;
   longint  load_presented = 0;
   bit      load_open = 1'b0;
@@ -536,6 +538,7 @@ module mimo_detector_tb;
       tile_count[k] = 0;
       tile_last[k] = -1000;
     end
+    last_admission = -1000;
     in_symbol = 1'b0;
     next_tile = 0;
     symbol_tone = 0;
@@ -619,6 +622,7 @@ module mimo_detector_tb;
       $display("cycle %0d: tone %0d (event %0d) taken for tile %0d", cycle, symbol_tone, obs_event, tile);
     tile_count[tile]++;
     tile_last[tile] = cycle;
+    last_admission = cycle;
     next_tile = (tile + 1) % TILES;
     symbol_tone++;
   endtask
@@ -626,6 +630,9 @@ module mimo_detector_tb;
   // FACTOR TRANSFER
   task accept_factor();
     last_progress = cycle;
+    if (fac_first && !load_open && cycle - last_admission < LOAD_AFTER_ADMIT)
+      fail($sformatf("fac_first (event %0d) taken %0d cycles after the last admission", fac_event,
+                     cycle - last_admission));
     if (fac_first)
       load_first_waiting = 1'b0;
     if (fac_first && fac_event == load_b_index) begin
