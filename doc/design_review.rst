@@ -135,7 +135,8 @@ Second review
        6 mW included, at the partition's M6 supply pins, and fails if that
        power is missing.
      - the top's static IR run, fed at bump sites on M9 (set in the top's
-       sign-off configuration; not run, since the top does not route yet)
+       sign-off configuration), which counts each partition at the 61.27 mW
+       of its own run: run 9 of the top, 11.6% drop on VDD against 2%
 
 Findings from the first full pass
 ---------------------------------

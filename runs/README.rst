@@ -90,3 +90,30 @@ and extracted parasitics. DRC is not counted before routing.
      - not run
      - 19,987 cells
      - mimo_detector_run4.rst
+   * - det_tile 4, second ECO round (RTL of a497d78)
+     - GDS, full sign-off
+     - +8.6
+     - 0
+     - +9.8
+     - 0
+     - 0 (router), sign-off drc pass
+     - 59% utilization
+     - det_tile_run4.rst
+   * - mimo_detector 5 to 8 (RTL of 9ad834b, then ec0e8b1)
+     - global route (run 6: GDS and a partial sign-off)
+     - see record
+     - see record
+     - see record
+     - run 5: 10,831 gcells; run 6: 0; runs 7 and 8: about 1,300
+     - run 6: 0 (router)
+     - 12,132 cells placed (run 5)
+     - mimo_detector_run5.rst
+   * - mimo_detector 9 (spine 24.6 um, commit db0c557)
+     - GDS, full sign-off; ECO stopped
+     - -32.6
+     - -32.6
+     - -12.6
+     - 0
+     - 0 (router), sign-off drc not finished
+     - 465.3 x 699.0 um die, 16,963 cells
+     - mimo_detector_run5.rst

@@ -12,38 +12,44 @@ the review findings with the tests that cover them.
 
 ![Routed partition](runs/det_tile_routed_routing.png)
 
-The design is not signed off. The partition `det_tile` has been taken to GDS
-and through the full sign-off; the top `mimo_detector` has its scan chains and
-clock tree but does not route yet (see Open).
+![Routed top, run 9](runs/mimo_detector_routed_routing.png)
+
+The design is not signed off. Both levels are routed to GDS and have been
+through the full sign-off: the partition `det_tile` passes every check but
+size; the top `mimo_detector` fails slack, electrical and static IR drop (see Open).
 
 ## Targets and results
 
-Figures come from the RTL and flows of commit 4657c0f (the partition's RTL
-is unchanged since 9ad121b): partition run 4 (routed, one ECO round,
-`signoff run signoff/det_tile.toml -j 8 --record`) and the top after its
-clock tree. Timing is at SS (0.63 V, 100 C) for setup and FF for
-hold, with 5% OCV, 28 ps setup and 8 ps hold uncertainty. Records are in
-runs/.
+Figures come from the RTL and flows of commit db0c557: the partition after
+its second ECO round (`signoff run signoff/det_tile.toml -j 8 --record`,
+runs/det_tile_run4.rst) and the top's run 9 as routed, before its ECO
+(runs/mimo_detector_run5.rst). The top's sign-off ran on the tree of bc7b58b,
+which adds bench checks only, and its rtl and equiv checks again on 2fadb35;
+later commits change records only. Timing is at SS (0.63 V, 100 C) for setup and
+FF for hold, with 5% OCV, 28 ps setup and 8 ps hold uncertainty. Records are
+in runs/.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Clock, partition routed | slack >= 0 at 941 ps, every mode and corner | setup -5.75 ps at SS func on 3 of 17,297 endpoints, hold +4.9 ps, shift met | runs/det_tile_run4.rst |
-| Clock, top | slack >= 0 | after the tree: setup -10.4 ps, hold +9.8 ps (top alone, estimated wires); not routed | runs/mimo_detector_run4.rst |
-| Flat timing, both levels | slack >= 0 | SS func -106.8 ps (scan_in into u_tile0), FF hold -41.4 ps, shift met | runs/mimo_detector_run4.rst |
+| Clock, partition routed | slack >= 0 at 941 ps, every mode and corner | setup +8.6 ps, hold +9.8 ps | runs/det_tile_run4.rst |
+| Clock, top routed | slack >= 0 | setup -32.6 ps at SS on 1 of 9,371 endpoints, hold -12.6 ps at SS and -9.6 ps at FF (before the top's ECO) | runs/mimo_detector_run5.rst |
+| Flat timing, both levels | slack >= 0 | func SS -22.1 ps, hold -12.6 ps (SS) and -9.6 ps (FF); shift met (+229.3 ps, hold +10.1 ps) | runs/mimo_detector_run5.rst |
 | Throughput | >= 354 M tones/s | 354.23 M tones/s | bench run `workload` |
 | Latency | <= 48 cycles | 38 cycles, every run | all twelve bench runs |
-| Coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.5% | `make coverage` |
-| Mutants | 26 of 30, 14 of 20 control | met at both levels | `make test` |
-| Static IR drop, partition | <= 1% | 0.72% on VDD, 0.70% on VSS | runs/det_tile_run4.rst |
-| Static IR drop, top | <= 2% | not run (no routed top) | |
-| Power, partition | | 61.26 mW at TT on the workload, four SRAMs at 1.5 mW each | runs/det_tile_run4.rst |
-| SLVT share | <= 28% | partition 10.8% routed | runs/det_tile_run4.rst |
-| Partition cells | about 25,000 | 99,447 at sign-off without buffers and ties, 122,819 routed | runs/det_tile_run4.rst |
-| Top cells (own logic) | about 12,000 | 19,987 after the tree (6,016 scan flops, 1,286 clock buffers) | runs/mimo_detector_run4.rst |
+| Coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.6% | `make coverage` |
+| Mutants | 85% of 30, 70% of 20 control | partition 86.7% and 85%, top 86.7% and 90% (before the two new bench checks) | sign-off runs; the top's with `--only` on the RTL of ec0e8b1 |
+| Static IR drop, partition | <= 1% | 0.72% | runs/det_tile_run4.rst |
+| Static IR drop, top | <= 2% | 11.6% on VDD, 8.3% on VSS, at the 87 and 72 M9 bump points | runs/mimo_detector_run5.rst |
+| Power, partition | | 61.27 mW at TT on the workload, four SRAMs at 1.5 mW each | runs/det_tile_run4.rst |
+| Power, top | | sign-off power check passes; each partition counts at 61.27 mW | runs/mimo_detector_run5.rst |
+| SLVT share | <= 28% | partition 10.8% routed, top 0.0%, whole design 10.5% | own checks |
+| Partition cells | about 25,000 | 99,447 at sign-off without buffers and ties, about 123,000 routed | runs/det_tile_run4.rst |
+| Top cells (own logic) | about 12,000 | 16,963 routed in the leg and spine rows (4,192 scan flops, 32 lockup latches, about 3,200 hold buffers) | runs/mimo_detector_run5.rst |
 | Partition outline | 1:1 to 1.5:1 | 216.4 x 166.1 um core, 1.30:1, 59% routed | runs/det_tile_run4.rst |
-| Plain channel | <= 12 um | 10.8 um | runs/mimo_detector_run3.rst |
-| Notch | about 23% of the box | 23.4% | runs/mimo_detector_run3.rst |
-| DRC, LVS, antennas, partition | clean | router 0, sign-off drc and lvs pass, 0 antenna violations | runs/det_tile_run4.rst |
+| Spine | about 20 um | 24.6 um (floorplan check: 15 to 25 um) | runs/mimo_detector_run5.rst |
+| Plain channel | <= 12 um | 10.8 um | `make check-floorplan` |
+| Notch | about 23% of the box | 23.2%, die 465.3 x 699.0 um | `make check-floorplan` |
+| DRC, LVS, antennas | clean | partition: sign-off drc and lvs pass, 0 antenna violations; top: lvs and routing pass, 0 antenna violations, sign-off drc still running when this was written | runs/ |
 
 ## Closed and open
 
@@ -52,49 +58,60 @@ Closed in this state:
 - Specification, interfaces, review table and budget table (doc/).
 - Bit-exact reference model and generated cases (model/, tests/cases/).
 - Full RTL of both levels, four partitions and 16 SRAMs, `NUM_ENGINES` = 2,
-  with scan chains: eight per partition, and the top's eight through the four
-  partitions with lockup latches.
+  with scan chains: eight per partition, and the top's eight through an entry
+  register, the four partitions with lockup latches, and the top's own
+  segment.
 - Self-checking bench of twelve runs, passing at both levels; coverage at both
-  levels over 90% (doc/coverage.rst).
-- The partition from RTL to GDS, with the full sign-off run in both modes at
-  every corner: 22 checks pass (drc, lvs, routing, electrical, clocks, power,
-  ir, gatesim, equiv, mutants among them).
-- Scan shift simulation of every chain on the routed partition's netlist
-  (`make scan-sim-det_tile`), with a broken-chain case that fails.
-- Flat timing in sta across both levels (`make flat-timing`) and the first
-  budget table "before" in doc/budgets.rst.
-- Own checks for the SLVT share, utilization, channels and pin sides, and the
-  four-state simulation of the control outputs after reset, each with a bad
-  case that fails (`make own-checks-bad`).
+  levels over 90% (doc/coverage.rst), with every surviving mutant of the last
+  draws accounted for there.
+- The partition from RTL to GDS with two scripted ECO rounds and the full
+  sign-off in both modes at every corner: 26 checks pass; size is open.
+- The top routed on M2 to M7 with a spine of one forward and one return bus,
+  fill, GDS merged with the four partition copies, a scripted ECO, and the full
+  sign-off in both modes at every corner: 22 checks pass, slack, electrical
+  and ir fail, and drc and mutants were still running when this was written.
+- Scan shift simulation of every chain on the routed netlists
+  (`make scan-sim-det_tile`, `make scan-sim-mimo_detector`), with a
+  broken-chain case that fails.
+- Flat timing in sta across both levels on the routed databases
+  (`make flat-timing`), and the budget tables in doc/budgets.rst.
+- Own checks for the SLVT share, utilization, channels and pin sides, the
+  four-state simulation of the control outputs after reset, and the spine's
+  return rule, each with a bad case that fails.
 
-RTL freeze: the RTL of commit 4657c0f is frozen. A later RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+RTL freeze: the RTL of commit 4657c0f is frozen. Later RTL changes, each with
+its reason: a497d78 (slot 0's valid as a constant; the sign-off's rtl check),
+9ad834b (shared spine buses; the top's global route of run 4), ec0e8b1 (scan
+entry registers and lockup latches in the RTL; the top's equiv check) and
+74aee15 (an assertion that read_slang can elaborate; `make xcheck`).
 
 Open, each in signoff/pending with its figure:
 
-- The top does not route. About 2,670 nets cross from the leg into the
-  20 um spine against some 950 vertical tracks on M3, M5 and M7, and global
-  route on M2 to M7 still overflowed in 39,043 gcells after 25 extra
-  iterations. The spine's width, the top's layer limit of M7 and the number
-  of forward and return lines cannot all stand; the plan's floorplan is to be
-  revised (a wider spine, or one forward bus tapped at each pair and a
-  narrower return path). So the top has no detailed route, GDS, full sign-off,
-  IR run or scan shift simulation yet.
-- Partition setup misses by 5.75 ps on 3 endpoints after one ECO round.
-- The sign-off's rtl check reports one register, `g_engine[0].u_engine.valid_s0`,
-  with a different next state; its cause is not found.
+- The top misses timing and slew in its own sign-off: setup -32.6 ps on one
+  return valid from u_tile3, hold -12.6 ps at SS on the merge FIFOs' scan
+  paths, and 49 pins over the slew limit at SS. These are the routed result
+  before the top's ECO: `make mimo_detector-eco` repaired them (61 slew and
+  326 hold buffers) but its detailed route stopped with DRT-1231, no access
+  point on a merge flop's SE pin, so `make signoff` also stops there.
+- The top's static IR drop is 11.6% on VDD and 8.3% on VSS against its 2%,
+  fed at the M9 bump sites over the L. The top's mesh (M8 and M9 straps of
+  1.6 um at 21.6 um) is far too thin for the four partitions' 245 mW; a
+  denser mesh is the next run.
+- Flat timing of both routed levels misses setup by 22.1 ps (the same return
+  valid) and hold by 12.6 ps, and 270 port paths use more than the top's half
+  of the cycle (doc/budgets.rst). The budgets are to be revised from this run
+  and the partition closed again.
 - The partition is four times the planned cell count and over the size bar
   of 75,000. A lean LLR unit (six shared multipliers over four cycles) was
   measured: 83,035 cells, latency 42 cycles, but its partition mutant score
   falls to 25 of 30 on a redundant presence mask that no test can reach, so it
   is not integrated.
-- Flat timing misses setup from `scan_in` into u_tile0's first scan flop
-  (-106.8 ps) and from `fac_first` (-67.6 ps), and hold at FF on `fac_ready`
-  and the merge output (-41.4 ps), all on the top side before its routing.
+- One surviving mutant of the top's draw (an engine residual of exactly -512)
+  can reach the ports but has no test yet (doc/coverage.rst).
 - Icarus does not compile the RTL as written, so `make xcheck` fails on that
   form; the elaborated form passes and runs in CI.
-- CI takes about 42 minutes against an aim of 20 (its last run on commit
-  593220d passed all 14 steps); the top-level mutant run alone takes 14.
+- CI took about 42 minutes on commit 593220d against an aim of 20; the
+  top-level mutant run alone takes 14.
 
 ## Building and testing
 
@@ -108,7 +125,7 @@ The test command, which CI runs through .ci/run:
 
 It runs the model's self-check, regenerates the cases and compares them,
 runs `signoff run --only lock,design,bench,mutants,coverage` at both levels,
-the own checks on their bad inputs, the scan cases and the four-state run,
+the own checks on their bad inputs, the scan cases, the spine rule and the four-state run,
 takes the partition through global placement with the flow's own checks,
 runs `signoff run --early` at both levels, and holds the placed design to the
 floorplan targets. `make signoff` (outside CI) rebuilds both levels from a
@@ -125,8 +142,11 @@ Other targets:
 | `make det_tile-views` | LEF, Liberty (one session a corner) and GDS of the routed partition for the top |
 | `make mimo_detector-place` | top synthesis, floorplan, power grid, placement and scan stitching |
 | `make mimo_detector-cts`, `-route`, `-gds` | the top's later stages |
+| `make mimo_detector-eco` | the scripted ECO on the routed top, then its final report and GDS |
 | `make coverage` | the sign-off's coverage check at both levels |
 | `make scan-sim-det_tile`, `scan-sim-mimo_detector` | scan shift simulation through every chain |
 | `make flat-timing` | flat timing in sta, one session per corner and mode |
 | `make own-checks`, `own-checks-bad`, `xcheck` | SLVT share, floorplan items, four-state run |
+| `make spine-rule-bad`, `spine-rule-good` | the spine's return-rule assertion on a late far pair, and on the real spine |
+| `make power-bumps`, `power-bumps-check` | the top's bump feed points for the sign-off, and their check against the layout |
 | `make check-floorplan` | floorplan targets on the placed databases |
