@@ -92,7 +92,7 @@ Open, each in signoff/pending with its figure:
   paths, and 49 pins over the slew limit at SS. These are the routed result
   before the top's ECO: `make mimo_detector-eco` repaired them (61 slew and
   326 hold buffers) but its detailed route stopped with DRT-1231, no access
-  point on a merge flop's SE pin, so `make signoff` also stops there.
+  point on a merge flop's SE pin, so `make signoff` leaves that step out.
 - The top's static IR drop is 11.6% on VDD and 8.3% on VSS against its 2%,
   fed at the M9 bump sites over the L. The top's mesh (M8 and M9 straps of
   1.6 um at 21.6 um) is far too thin for the four partitions' 245 mW; a
