@@ -114,6 +114,6 @@ and extracted parasitics. DRC is not counted before routing.
      - -32.6
      - -12.6
      - 0
-     - 0 (router), sign-off drc not finished
+     - 0 (router), sign-off drc pass
      - 465.3 x 699.0 um die, 16,963 cells
      - mimo_detector_run5.rst

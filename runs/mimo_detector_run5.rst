@@ -114,7 +114,8 @@ Sign-off
 --------
 
 ``signoff run signoff/mimo_detector.toml -j 6 --record`` on the tree of commit
-bc7b58b, alone on the machine (it needs about 15 GB).
+bc7b58b, alone on the machine (it needs about 15 GB), 88 minutes: SIGNOFF
+FAIL, 23 checks pass.
 
 .. list-table::
    :header-rows: 1
@@ -139,13 +140,19 @@ bc7b58b, alone on the machine (it needs about 15 GB).
    * - lvs, routing, grid, macros, placement, structure, crossings, clocks,
        sdc, constrained, exceptions, parasitics, corners, size, design, lock
      - pass
+   * - levels
+     - the partition's last run (after its second ECO round) predates the
+       changes to rtl/spine.sv and rtl/mimo_detector.sv, which its bench
+       reads too; the partition's run was repeated afterwards
    * - bench, coverage, gatesim, power
-     - pass; coverage 100% of lines and 99.6% of branches; power counts each
-       partition at the 61.27 mW of its own run
-   * - mutants, drc
-     - still running when this record was written (drc on 658 windows of the
-       die, 112 done after 15 minutes); the mutant check passed in an earlier
-       run with ``--only`` on the RTL of ec0e8b1, 86.7% of 30 and 90% of 20
+     - pass; coverage 100% of lines and 99.6% of branches; power 253.5 mW at
+       TT, of which 245.1 mW in the four partitions at the 61.27 mW of their
+       own run
+   * - mutants
+     - pass: 90% of 30 and 95% of 20; survivors 14, 25, 27 and 113 of this
+       draw, as listed in doc/coverage.rst (6 and 93 now fail the bench)
+   * - drc
+     - pass on 658 of the die's 3,290 windows (88 minutes)
 
 Flat timing
 -----------

@@ -37,19 +37,19 @@ in runs/.
 | Throughput | >= 354 M tones/s | 354.23 M tones/s | bench run `workload` |
 | Latency | <= 48 cycles | 38 cycles, every run | all twelve bench runs |
 | Coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.6% | `make coverage` |
-| Mutants | 85% of 30, 70% of 20 control | partition 86.7% and 85%, top 86.7% and 90% (before the two new bench checks) | sign-off runs; the top's with `--only` on the RTL of ec0e8b1 |
+| Mutants | 85% of 30, 70% of 20 control | partition 86.7% and 85%, top 90% and 95% | sign-off runs |
 | Static IR drop, partition | <= 1% | 0.72% | runs/det_tile_run4.rst |
 | Static IR drop, top | <= 2% | 11.6% on VDD, 8.3% on VSS, at the 87 and 72 M9 bump points | runs/mimo_detector_run5.rst |
 | Power, partition | | 61.27 mW at TT on the workload, four SRAMs at 1.5 mW each | runs/det_tile_run4.rst |
-| Power, top | | sign-off power check passes; each partition counts at 61.27 mW | runs/mimo_detector_run5.rst |
+| Power, top | | 253.5 mW at TT, 245.1 mW of it in the four partitions | runs/mimo_detector_run5.rst |
 | SLVT share | <= 28% | partition 10.8% routed, top 0.0%, whole design 10.5% | own checks |
 | Partition cells | about 25,000 | 99,447 at sign-off without buffers and ties, about 123,000 routed | runs/det_tile_run4.rst |
-| Top cells (own logic) | about 12,000 | 16,963 routed in the leg and spine rows (4,192 scan flops, 32 lockup latches, about 3,200 hold buffers) | runs/mimo_detector_run5.rst |
+| Top cells (own logic) | about 12,000 | 9,824 at synthesis, 16,963 routed in the leg and spine rows (4,192 scan flops, 32 lockup latches, about 3,200 hold buffers) | runs/mimo_detector_run5.rst |
 | Partition outline | 1:1 to 1.5:1 | 216.4 x 166.1 um core, 1.30:1, 59% routed | runs/det_tile_run4.rst |
 | Spine | about 20 um | 24.6 um (floorplan check: 15 to 25 um) | runs/mimo_detector_run5.rst |
 | Plain channel | <= 12 um | 10.8 um | `make check-floorplan` |
 | Notch | about 23% of the box | 23.2%, die 465.3 x 699.0 um | `make check-floorplan` |
-| DRC, LVS, antennas | clean | partition: sign-off drc and lvs pass, 0 antenna violations; top: lvs and routing pass, 0 antenna violations, sign-off drc still running when this was written | runs/ |
+| DRC, LVS, antennas | clean | partition: sign-off drc and lvs pass, 0 antenna violations; top: sign-off drc (658 windows), lvs and routing pass, 0 antenna violations | runs/ |
 
 ## Closed and open
 
@@ -68,8 +68,8 @@ Closed in this state:
   sign-off in both modes at every corner: 26 checks pass; size is open.
 - The top routed on M2 to M7 with a spine of one forward and one return bus,
   fill, GDS merged with the four partition copies, a scripted ECO, and the full
-  sign-off in both modes at every corner: 22 checks pass, slack, electrical
-  and ir fail, and drc and mutants were still running when this was written.
+  sign-off in both modes at every corner: 23 checks pass, drc, lvs, equiv and
+  rtl among them; slack, electrical and ir fail.
 - Scan shift simulation of every chain on the routed netlists
   (`make scan-sim-det_tile`, `make scan-sim-mimo_detector`), with a
   broken-chain case that fails.
