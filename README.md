@@ -110,8 +110,9 @@ Open, each in signoff/pending with its figure:
   can reach the ports but has no test yet (doc/coverage.rst).
 - Icarus does not compile the RTL as written, so `make xcheck` fails on that
   form; the elaborated form passes and runs in CI.
-- CI took about 42 minutes on commit 593220d against an aim of 20; the
-  top-level mutant run alone takes 14.
+- CI takes about 48 minutes against an aim of 20 (15 of 15 steps passed on
+  commit be02859 in a clean clone with an empty HOME); the top-level mutant
+  run alone takes 14.
 
 ## Building and testing
 
