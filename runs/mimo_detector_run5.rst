@@ -141,9 +141,12 @@ FAIL, 23 checks pass.
        sdc, constrained, exceptions, parasitics, corners, size, design, lock
      - pass
    * - levels
-     - the partition's last run (after its second ECO round) predates the
-       changes to rtl/spine.sv and rtl/mimo_detector.sv, which its bench
-       reads too; the partition's run was repeated afterwards
+     - failed: the partition's last run (after its second ECO round) predated
+       the changes to rtl/spine.sv and rtl/mimo_detector.sv, which its bench
+       reads too. The partition's full run was repeated on the tree of
+       commit 7393486 (SIGNOFF OPEN, 26 pass, size open, the same figures),
+       and ``--only levels`` at the top then gives OPEN: the partition is
+       open on size only
    * - bench, coverage, gatesim, power
      - pass; coverage 100% of lines and 99.6% of branches; power 253.5 mW at
        TT, of which 245.1 mW in the four partitions at the 61.27 mW of their

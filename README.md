@@ -69,7 +69,8 @@ Closed in this state:
 - The top routed on M2 to M7 with a spine of one forward and one return bus,
   fill, GDS merged with the four partition copies, a scripted ECO, and the full
   sign-off in both modes at every corner: 23 checks pass, drc, lvs, equiv and
-  rtl among them; slack, electrical and ir fail.
+  rtl among them; slack, electrical and ir fail, and levels is open on the
+  partition's size.
 - Scan shift simulation of every chain on the routed netlists
   (`make scan-sim-det_tile`, `make scan-sim-mimo_detector`), with a
   broken-chain case that fails.
