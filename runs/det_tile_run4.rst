@@ -126,3 +126,9 @@ clock), the drop 0.72%, the mean clock arrival 318 ps at SS with 67 ps of
 skew. Mutants: 26 of 30 caught and 17 of 20 in control logic, inside the
 targets; the seven survivors are listed in doc/coverage.rst. The figures are
 in runs/signoff.csv.
+
+det_tile_routed_ir_drop.png is the flow's own static drop map of the result
+after the second round (scaled from its final report). It feeds the grid from
+the flow's own bump pattern and so shows up to 20 mV; the sign-off's figure of
+0.72% (5.0 mV) feeds the grid at the partition's M6 supply pins, as the top
+does.
