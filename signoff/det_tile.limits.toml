@@ -1,7 +1,7 @@
 # Detector partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 50000                      # twice the estimated 25,000 cells of one tile
+cells = 170000                     # twice the planned 85,000 cells of one tile, as corrected at its first synthesis
 
 [limits]
 ir_drop_pct = 1.0                  # the partition's share of the 3% static drop
@@ -26,3 +26,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# OUTLINE AT RTL FREEZE
+# The partition's die at the 53% starting utilization of the frozen RTL.
+[[goal]]
+figure = "die_area_um2"
+max = 36700

@@ -73,3 +73,9 @@ min = 354.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 48
+
+# OUTLINE AT RTL FREEZE
+# The bounding box of the L, with four partitions of the frozen RTL, the spine and the leg.
+[[goal]]
+figure = "die_area_um2"
+max = 325300
