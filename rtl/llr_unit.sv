@@ -1,4 +1,4 @@
-// LLR scaling, saturation and field mapping of a tone's 24 bits, with the tile's output register.
+// LLR scaling, saturation and field mapping of a tone's 24 bits on six multipliers over four cycles.
 module llr_unit (
   input  logic              clk,
   input  logic              gated_clk,
@@ -13,32 +13,50 @@ module llr_unit (
   output logic              llr_first
 );
 
-  logic               valid_e27;
-  logic               valid_e28;
+  localparam int LANES = 6;
+  localparam int GROUPS = 4;
+  localparam int COPIES = 6;
+  localparam int WIDTH = 23;                      // product bits kept
+  localparam int LOW = 10;                        // product bits summed in stage 2
 
-  logic [23:0][9:0]   low_e27;
-  logic [23:0]        borrow_e27;
-  logic [23:0][8:0]   high_e27;
-  logic [23:0][8:0]   high_less_e27;
-  logic [8:0]         digit_one_e27;
-  logic [8:0]         digit_two_e27;
-  logic [8:0]         digit_neg_e27;
-  logic [17:0]        range_mask_e27;
-  logic [5:0]         codes_e27;
-  logic               first_e27;
+  // Bit h = 12 s + 6 d + p of each lane in each group, d = 0 for I. Group
+  // 3 goes from the multipliers straight into the output register, so it
+  // holds the bits whose fields take at most one other source: I b0, I b1
+  // and Q b5.
+  localparam int SLOT_BIT [GROUPS][LANES] = '{
+    '{2, 3, 4, 5, 6, 7},
+    '{8, 9, 10, 14, 15, 16},
+    '{17, 18, 19, 20, 21, 22},
+    '{0, 1, 11, 12, 13, 23}
+  };
 
-  logic [23:0][23:0]  sum_e28;
-  logic [23:0][23:0]  carry_e28;
-  logic [23:0]        saturate_e28;
-  logic [23:0]        negative_e28;
-  logic [5:0]         codes_e28;
-  logic               first_e28;
+  logic [5:0]                      stage_valid;   // cycles 1 to 6 after in_valid
 
-  logic [23:0][5:0]   llr;
+  logic [GROUPS-1:0][LANES-1:0][1:0][17:0] stash;
+  logic [COPIES-1:0][7:0]          digit_one;
+  logic [COPIES-1:0][7:0]          digit_two;
+  logic [COPIES-1:0][7:0]          digit_neg;
+  logic [COPIES-1:0]               digit_top;
+  logic [17:6]                     range_mask;
+  logic [5:0]                      codes;
+  logic                            first;
+
+  logic [GROUPS-1:0][LANES-1:0]    slot_present;
+  logic [LANES-1:0][18:0]          difference;
+  logic [LANES-1:0][WIDTH-1:LOW]   product_sum;
+  logic [LANES-1:0][WIDTH-1:LOW]   product_carry;
+  logic [LANES-1:0]                product_low;
+  logic [LANES-1:0]                saturate;
+  logic [LANES-1:0]                negative;
+
+  logic [LANES-1:0][5:0]           llr;
+  logic [2:0][LANES-1:0][5:0]      held;          // groups 2, 1 and 0 in cycle 6
+  logic [23:0][5:0]                bit_llr;
 
   // 3:2 COMPRESSOR
-  function automatic logic [1:0][23:0] add3(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c);
-    logic [1:0][23:0] result;
+  function automatic logic [1:0][WIDTH-1:0] add3(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b,
+                                                 input logic [WIDTH-1:0] c);
+    logic [1:0][WIDTH-1:0] result;
     result[0] = a ^ b ^ c;
     result[1] = ((a & b) | (a & c) | (b & c)) << 1;
     return result;
@@ -47,142 +65,231 @@ module llr_unit (
   // CONTROL
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_e27 <= 1'b0;
-      valid_e28 <= 1'b0;
+      stage_valid <= '0;
       llr_valid <= 1'b0;
     end else begin
-      valid_e27 <= in_valid;
-      valid_e28 <= valid_e27;
-      llr_valid <= valid_e28;
+      stage_valid <= {stage_valid[4:0], in_valid};
+      llr_valid <= stage_valid[5];
     end
   end
 
-  assign busy = in_valid | valid_e27 | valid_e28;
+  assign busy = in_valid | (|stage_valid);
 
-  // E27 INPUT REGISTER
-  // The difference m1 - m0 starts here as a low part with its borrow and
-  // both candidates of the high part, so that E28 only selects.
+  // The capture chain and the scale are reloaded by the next tone, so tones
+  // must be at least 7 cycles apart.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(in_valid && (|stage_valid)));
+    end
+  end
+
+  // CAPTURE CHAIN
+  // The minima change in the cycle after in_valid, so all four groups are
+  // captured at once and shift towards the multipliers one group a cycle.
   always_ff @(posedge gated_clk) begin
-    logic [10:0] low;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (in_valid || g == GROUPS - 1) begin
+          stash[g][l] <= in_minimum[2 * SLOT_BIT[g][l] +: 2];
+        end else begin
+          stash[g][l] <= stash[(g + 1) % GROUPS][l];
+        end
+      end
+    end
+  end
+
+  // TONE CONTEXT
+  // Radix-4 Booth digits of S and the range mask, held for the whole tone.
+  always_ff @(posedge gated_clk) begin
     logic [18:0] bits;
     logic [15:0] scale;
-    for (int h = 0; h < 24; h++) begin
-      low = {1'b0, in_minimum[2*h+1][9:0]} - {1'b0, in_minimum[2*h][9:0]};
-      low_e27[h] <= low[9:0];
-      borrow_e27[h] <= low[10];
-      high_e27[h] <= {1'b0, in_minimum[2*h+1][17:10]} - {1'b0, in_minimum[2*h][17:10]};
-      high_less_e27[h] <= {1'b0, in_minimum[2*h+1][17:10]} + {1'b1, ~in_minimum[2*h][17:10]};
-    end
+    if (in_valid) begin
+      scale = in_cfg[21:6];
+      bits = {2'b00, scale, 1'b0};
+      for (int k = 0; k < 8; k++) begin
+        digit_one[0][k] <= bits[2*k+1] ^ bits[2*k];
+        digit_two[0][k] <= (bits[2*k +: 3] == 3'b100) || (bits[2*k +: 3] == 3'b011);
+        digit_neg[0][k] <= bits[2*k+2];
+      end
+      digit_top[0] <= scale[15];
 
-    // Radix-4 Booth digits of the scale, shared by the 24 bits.
-    scale = in_cfg[21:6];
-    bits = {2'b00, scale, 1'b0};
-    for (int k = 0; k < 9; k++) begin
-      logic [2:0] triple;
-      triple = bits[2*k +: 3];
-      digit_one_e27[k] <= triple[1] ^ triple[0];
-      digit_two_e27[k] <= (triple == 3'b100) || (triple == 3'b011);
-      digit_neg_e27[k] <= triple[2];
+      // A difference at or beyond 2^(21-k), k the leading one of S, saturates
+      // whatever its low bits, and below it |(m1 - m0) S| < 2^22.
+      for (int b = 6; b < 18; b++) begin
+        range_mask[b] <= |(scale >> (21 - b));
+      end
+      codes <= in_cfg[5:0];
+      first <= in_first;
     end
-
-    // A difference beyond 2^(21-k), k the scale's leading one, saturates
-    // whatever its low bits, and below it the product fits in 24 bits.
-    for (int b = 0; b < 18; b++) begin
-      range_mask_e27[b] <= (b >= 6) ? (|(scale >> (21 - b))) : 1'b0;
-    end
-    codes_e27 <= in_cfg[5:0];
-    first_e27 <= in_first;
   end
 
-  // E28 PRODUCT, CARRY-SAVE
-  // Nine Booth rows of (m1 - m0) S, truncated to 24 bits. Row 8 starts at
-  // bit 16 and carries the rows' increments and the rounding constant 2^15
-  // in its free low bits.
+  // DIGIT COPIES
+  // Each lane has its own copy of the digits to cut their fanout. The copies
+  // reload from the first one at different cycles within the tone, which
+  // keeps synthesis from merging them back into one.
   always_ff @(posedge gated_clk) begin
-    logic signed [18:0] difference;
-    logic [23:0]        wide;
-    logic [23:0]        magnitude;
-    logic [8:0][23:0]   rows;
-    logic [15:0]        constant;
-    logic [1:0][23:0]   a;
-    logic [1:0][23:0]   b;
-    logic [1:0][23:0]   c;
-    logic [1:0][23:0]   d;
-    logic [1:0][23:0]   e;
-    logic [1:0][23:0]   f;
-    logic [1:0][23:0]   g;
-    constant = 16'h8000;
-    for (int k = 0; k < 8; k++) begin
-      constant[2*k] = digit_neg_e27[k];
-    end
-    for (int h = 0; h < 24; h++) begin
-      difference = {(borrow_e27[h] ? high_less_e27[h] : high_e27[h]), low_e27[h]};
-      wide = 24'(difference);
-      for (int k = 0; k < 8; k++) begin
-        magnitude = digit_one_e27[k] ? wide : (digit_two_e27[k] ? (wide << 1) : 24'd0);
-        rows[k] = (magnitude ^ {24{digit_neg_e27[k]}}) << (2 * k);
+    for (int c = 1; c < COPIES; c++) begin
+      if (stage_valid[0] || stage_valid[c]) begin
+        digit_one[c] <= digit_one[0];
+        digit_two[c] <= digit_two[0];
+        digit_neg[c] <= digit_neg[0];
+        digit_top[c] <= digit_top[0];
       end
-      rows[8] = (digit_one_e27[8] ? (wide << 16) : 24'd0) | 24'(constant);
+    end
+  end
+
+  // LANE DIFFERENCE
+  // A bit that its stream's constellation lacks gets a zero difference,
+  // which the lane turns into a zero LLR. Q bits 1 to 4 reach a field only
+  // through the select in the output register, which passes present ones
+  // alone, so they are never zeroed here.
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int l = 0; l < LANES; l++) begin
+        logic [2:0] code;
+        int         p;
+        logic       always_present;
+        code = codes[3 * (SLOT_BIT[g][l] / 12) +: 3];
+        p = SLOT_BIT[g][l] % 6;
+        always_present = (SLOT_BIT[g][l] % 12 < 6) ? (p == 0) : (p >= 1 && p <= 4);
+        slot_present[g][l] = always_present || code > 3'(p);
+      end
+    end
+  end
+
+  // The subtraction is split at bit 9, with both high halves formed while
+  // the low borrow settles, since short adders map much faster.
+  always_ff @(posedge gated_clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      logic       present;
+      logic [9:0] low;
+      logic [9:0] high;
+      logic [9:0] high_borrow;
+      present = 1'b0;
+      for (int g = 0; g < GROUPS; g++) begin
+        present = present | (stage_valid[g] & slot_present[g][l]);
+      end
+      low = {1'b0, stash[0][l][1][8:0]} - {1'b0, stash[0][l][0][8:0]};
+      high = {1'b0, stash[0][l][1][17:9]} - {1'b0, stash[0][l][0][17:9]};
+      high_borrow = high - 10'd1;
+      difference[l] <= present ? {low[9] ? high_borrow : high, low[8:0]} : 19'd0;
+    end
+  end
+
+  // LANE PRODUCT, CARRY-SAVE
+  // Nine Booth rows of (m1 - m0) S modulo 2^23. Row 8 starts at bit 16 and
+  // carries the rows' increments and the rounding constant 2^15 in its
+  // free low bits. The low bits are summed here already.
+  always_ff @(posedge gated_clk) begin
+    logic [WIDTH-1:0]      wide;
+    logic [8:0][WIDTH-1:0] rows;
+    logic [15:0]           constant;
+    logic [1:0][WIDTH-1:0] a;
+    logic [1:0][WIDTH-1:0] b;
+    logic [1:0][WIDTH-1:0] c;
+    logic [1:0][WIDTH-1:0] d;
+    logic [1:0][WIDTH-1:0] e;
+    logic [1:0][WIDTH-1:0] f;
+    logic [1:0][WIDTH-1:0] t;
+    logic [LOW:0]          low;
+    int                    copy;
+    constant = 16'h8000;
+    for (int l = 0; l < LANES; l++) begin
+      copy = l * COPIES / LANES;
+      for (int k = 0; k < 8; k++) begin
+        constant[2*k] = digit_neg[copy][k];
+      end
+      wide = WIDTH'($signed(difference[l]));
+      for (int k = 0; k < 8; k++) begin
+        rows[k] = (((wide & {WIDTH{digit_one[copy][k]}}) | ((wide << 1) & {WIDTH{digit_two[copy][k]}}))
+                   ^ {WIDTH{digit_neg[copy][k]}}) << (2 * k);
+      end
+      rows[8] = ((wide << 16) & {WIDTH{digit_top[copy]}}) | WIDTH'(constant);
       a = add3(rows[0], rows[1], rows[2]);
       b = add3(rows[3], rows[4], rows[5]);
       c = add3(rows[6], rows[7], rows[8]);
       d = add3(a[0], a[1], b[0]);
       e = add3(b[1], c[0], c[1]);
       f = add3(d[0], d[1], e[0]);
-      g = add3(f[0], f[1], e[1]);
-      sum_e28[h] <= g[0];
-      carry_e28[h] <= g[1];
-      saturate_e28[h] <= |((difference[17:0] ^ {18{difference[18]}}) & range_mask_e27);
-      negative_e28[h] <= difference[18];
+      t = add3(f[0], f[1], e[1]);
+      low = {1'b0, t[0][LOW-1:0]} + {1'b0, t[1][LOW-1:0]};
+      product_sum[l] <= t[0][WIDTH-1:LOW];
+      product_carry[l] <= t[1][WIDTH-1:LOW];
+      product_low[l] <= low[LOW];
+      saturate[l] <= |((difference[l][17:6] ^ {12{difference[l][18]}}) & range_mask);
+      negative[l] <= difference[l][18];
     end
-    codes_e28 <= codes_e27;
-    first_e28 <= first_e27;
   end
 
-  // ROUND AND SATURATE
+  // LANE ROUND AND SATURATE
+  // The rounded value lies in -64 to 64 below the range mask, and its sign
+  // is the sign of m1 - m0, so its low 7 bits tell it apart. Both roundings
+  // are judged while the carry into bit 16 settles, which then picks one.
+  function automatic logic beyond(input logic [6:0] value, input logic sign);
+    if (sign) begin
+      return value[6] && (!value[5] || value[4:0] == 5'd0);
+    end else begin
+      return value[6] || value[5];
+    end
+  endfunction
+
   always_comb begin
-    for (int h = 0; h < 24; h++) begin
-      logic [23:0]       total;
-      logic signed [7:0] rounded;
-      total = sum_e28[h] + carry_e28[h];
-      rounded = total[23:16];
-      if (saturate_e28[h]) begin
-        llr[h] = negative_e28[h] ? -6'sd31 : 6'sd31;
-      end else if (rounded > 8'sd31) begin
-        llr[h] = 6'sd31;
-      end else if (rounded < -8'sd31) begin
-        llr[h] = -6'sd31;
+    for (int l = 0; l < LANES; l++) begin
+      logic [16-LOW:0] carry;
+      logic [6:0]      value;
+      logic [6:0]      value_next;
+      logic            over;
+      carry = (16-LOW+1)'(product_sum[l][15:LOW]) + (16-LOW+1)'(product_carry[l][15:LOW])
+              + (16-LOW+1)'(product_low[l]);
+      value = product_sum[l][22:16] + product_carry[l][22:16];
+      value_next = product_sum[l][22:16] + product_carry[l][22:16] + 7'd1;
+      if (carry[16-LOW]) begin
+        over = beyond(value_next, negative[l]);
+        llr[l] = value_next[5:0];
       end else begin
-        llr[h] = rounded[5:0];
+        over = beyond(value, negative[l]);
+        llr[l] = value[5:0];
+      end
+      if (saturate[l] || over) begin
+        llr[l] = negative[l] ? -6'sd31 : 6'sd31;
       end
     end
   end
 
-  // E29 OUTPUT REGISTER
-  // Field k of a stream with m bits per dimension carries I bit k for k < m
-  // and Q bit k - m for m <= k < 2m. BPSK has its I bit alone.
   always_ff @(posedge gated_clk) begin
-    logic [2:0] code;
+    held <= {held[1:0], llr};
+  end
+
+  // OUTPUT REGISTER
+  // Field k of a stream with m bits per dimension carries I bit k for k < m
+  // and Q bit k - m for m <= k < 2m. Absent bits are zero already, so each
+  // field only selects its source, and Q b5, present only at m = 6, needs
+  // no select.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int g = 0; g < GROUPS - 1; g++) begin
+        bit_llr[SLOT_BIT[g][l]] = held[GROUPS-2-g][l];
+      end
+      bit_llr[SLOT_BIT[GROUPS-1][l]] = llr[l];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
     logic [2:0] m;
     for (int s = 0; s < 2; s++) begin
-      code = codes_e28[3*s +: 3];
-      m = (code == 3'd0) ? 3'd1 : code;
+      m = (codes[3*s +: 3] == 3'd0) ? 3'd1 : codes[3*s +: 3];
       for (int k = 0; k < 12; k++) begin
         logic [5:0] field;
-        field = '0;
-        for (int bits = 1; bits <= 6; bits++) begin
-          if (m == 3'(bits)) begin
-            if (k < bits) begin
-              field = llr[12*s + k];
-            end else if (k < 2 * bits && code != 3'd0) begin
-              field = llr[12*s + 6 + k - bits];
-            end
+        field = (k < 6) ? bit_llr[12*s + k] : 6'd0;
+        for (int p = 0; p < 6; p++) begin
+          if (k - p > p && k - p <= 6 && (int'(m) == k - p || p == 5)) begin
+            field = field | bit_llr[12*s + 6 + p];
           end
         end
         llr_data[6*(12*s+k) +: 6] <= field;
       end
     end
-    llr_first <= first_e28;
+    llr_first <= first;
   end
 
 endmodule
