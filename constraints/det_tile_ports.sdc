@@ -23,21 +23,27 @@ set outside [at_mean_arrival clk]
 # TONES
 set tone_ports [get_ports {tone_valid tone_data[*] tone_addr[*] tone_cfg[*] tone_first}]
 set_input_delay {*}$outside -max $port_delay(tone) $tone_ports
-set_input_delay {*}$outside -min 0 $tone_ports
+set_input_delay {*}$outside -min $port_early(input) $tone_ports
 
 # FACTORS
 set factor_ports [get_ports {fac_valid fac_addr[*] fac_data[*]}]
 set_input_delay {*}$outside -max $port_delay(factor) $factor_ports
-set_input_delay {*}$outside -min 0 $factor_ports
+set_input_delay {*}$outside -min $port_early(input) $factor_ports
 
 # LLRS
 set llr_ports [get_ports {llr_valid llr_data[*] llr_first}]
 set_output_delay {*}$outside -max $port_delay(llr) $llr_ports
-set_output_delay {*}$outside -min 0 $llr_ports
+set_output_delay {*}$outside -min $port_early(output) $llr_ports
 
-# RESET AND TEST
-set control_inputs [get_ports {rst_n scan_en test_mode scan_in[*]}]
-set_input_delay {*}$outside -max $port_delay(control) $control_inputs
-set_input_delay {*}$outside -min 0 $control_inputs
-set_output_delay {*}$outside -max $port_delay(control) [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# RESET
+set_input_delay {*}$outside -max $port_delay(reset) [get_ports rst_n]
+set_input_delay {*}$outside -min $port_early(input) [get_ports rst_n]
+
+# TEST
+set test_inputs [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -max $port_delay(test) $test_inputs
+set_input_delay {*}$outside -min $port_early(input) $test_inputs
+set_input_delay {*}$outside -max $port_delay(scan_in) [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min $port_early(input) [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $port_delay(scan_out) [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min $port_early(output) [get_ports {scan_out[*]}]

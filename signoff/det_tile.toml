@@ -16,19 +16,45 @@ name = "shift"
 sdc = ["constraints/det_tile_shift.sdc"]
 
 # PORT BUDGETS
-# The first budget table: half the period less the setup uncertainty on
-# each side of every functional port, 30% of the period in shift.
+# The revised table of doc/budgets.rst. The top may use up to the maximum on its
+# side of each port, and its early paths may arrive 50 ps before the mean clock
+# arrival at an input, 10 ps at an output.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.456]
-output_ns = [0.0, 0.456]
+input_ns = [-0.050, 0.456]
+output_ns = [-0.010, 0.456]
+
+[[timing.port]]
+name = ["tone_*", "fac_*", "rst_n"]
+modes = ["func"]
+input_ns = [-0.050, 0.540]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [-0.050, 0.700]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [-0.010, 0.650]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0, 30]
-output_pct = [0, 30]
+input_ns = [-0.050, 3.0]
+output_ns = [-0.010, 3.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [-0.050, 6.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [-0.010, 6.0]
 
 [[timing.port]]
 name = ["*"]
