@@ -196,8 +196,8 @@ The partition relies on three rules, which ``mimo_detector`` keeps and
 - ``llr_valid`` is never refused: the top holds a free merge entry for every
   admitted tone.
 
-The partition's latency is fixed: ``llr_valid`` rises 29 cycles after the edge
-at which ``tone_valid`` was sampled.
+The partition's latency is fixed. ``llr_valid`` rises 33 cycles after the
+edge at which ``tone_valid`` was sampled, and stays high for one cycle.
 
 Registers
 ---------
