@@ -37,7 +37,8 @@ export POST_FLOORPLAN_TCL   = flow/det_tile/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = flow/det_tile/floorplan_macros.tcl
 export PRE_IO_PLACEMENT_TCL = flow/det_tile/floorplan_pins.tcl
 export PDN_TCL              = flow/det_tile/pdn.tcl
-export DET_TILE_UTILIZATION = 53   # the fixed outline in floorplan_outline.tcl was taken at this
+# The fixed outline in floorplan_outline.tcl was taken at this utilization.
+export DET_TILE_UTILIZATION = 53
 export DET_TILE_ASPECT      = 1.3
 export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2
