@@ -176,3 +176,99 @@ These came from runs, not from reading the plan.
        netlist.
      - ``make flat-timing`` at SS in ``func``
 
+
+Review of the shared-multiplier LLR unit
+----------------------------------------
+
+The LLR unit of commit 2272a2d shares six multipliers over four cycles, which
+moves the latency from 38 to 42 cycles and the planned partition to about
+85,000 cells. The plan of commit b25df16 was read against the requirements and
+``rtl/llr_unit.sv``, ``rtl/llr_merge.sv`` and ``rtl/obs_ingress.sv`` of that
+commit. The findings are open until the plan or a test takes them up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Sizes and margins plans 85,000 cells a tile but keeps the first unit's
+       built outline (35,940 um2, a 216.4 x 166.1 um core) and the top's
+       464.0 x 705.5 um. The flow sizes the core from the synthesized cell
+       area at 53%, so the shared unit gives a smaller core (about 32,000 um2
+       if the cell area falls with the count, 99,447 to 83,035, an estimate
+       without a synthesis report). That moves the pins, both pairs and the
+       top outline on which the port budgets were revised once.
+     - medium
+     - None yet. The plan should give the shared unit's outline and say that
+       the final flat run checks the revised budgets on it.
+     - open (the die-area goals are upper bounds and still hold)
+   * - T2
+     - The subsystem's 350,000 cells add synthesis counts without buffers and
+       ties, while the specification's 112,000 is as placed. Run 4 of the
+       partition counted 99,447 cells for sign-off and about 123,000 routed,
+       and the top has 13,603 at synthesis and 16,963 routed, not 12,000.
+       Scaled the same way, the subsystem as placed is about 430,000 cells.
+     - low
+     - None yet. The plan should give both counts and name the basis of each.
+     - open
+   * - T3
+     - After a 234-tone symbol at one tone every 3 cycles, the next symbol's
+       first tone waits up to 9 cycles for tile 0 before it is accepted
+       (Flow control). Its word then leaves up to 9 + 42 = 51 cycles after
+       the tone was first offered, against 47 cycles at the old depth of 38.
+       The plan counts latency from acceptance, which the bench also does.
+     - low
+     - None yet. The plan should state that the specification's 48 cycles
+       run from acceptance and that the wait at such a boundary falls to the
+       source.
+     - open (bench run ``short`` counts from acceptance only)
+   * - T4
+     - The plan says the output register loads with ``llr_valid``. In the RTL
+       ``llr_data`` and ``llr_first`` load at every edge of the unit's gated
+       clock, E27 to E33, so the 144 outputs can change six times per tone
+       while ``llr_valid`` is low. The spine's pair stage ANDs each word with
+       its valid, so no wrong word is delivered. The extra toggling reaches
+       the partition's ports and the pair stage inputs.
+     - low
+     - None yet. The plan text should match the RTL, or the register should
+       load only in the last cycle.
+     - bench runs check words only at ``llr_valid``; the workload power run
+       includes the extra toggling
+
+Checked against the same commit and found sound:
+
+- Latency sum 2 + 2 + 3 + 4 + 3 + 11 + 5 + 2 + 6 + 2 + 2 = 42, and the
+  partition's 33 cycles from E0 to E33. ``signoff run
+  signoff/mimo_detector.toml --only design,bench`` on b25df16 passed all
+  twelve runs with 42 cycles and 354.23 M tones/s.
+- The group table and the edge table agree with ``SLOT_BIT`` and the stage
+  registers of ``llr_unit``.
+- LLR rounding and saturation are bit-exact to the model's rule. A
+  stand-alone simulation of ``llr_unit`` (not kept in the repository) matched
+  11,107 tones with every pair of constellation codes, S of 0, 1, powers of
+  two, 65,025 and 65,535, and differences at the rounding and saturation
+  edges.
+- Tone spacing holds in every functional case. The candidate generator
+  raises its last flag only 11 cycles after a tone loads, so the unit's
+  ``in_valid`` is at least 11 cycles apart whatever the admission, and the
+  top's 12-cycle rule is asserted at the tile port. Every valid bit on the
+  way (issue, engine, tracker, ``stage_valid``) is reset. Configuration words
+  take no tile time. In ``shift`` scan loads any state, and functional use
+  then starts from a reset. The unit passed at 7-cycle spacing and its
+  assertion fired at 6.
+- Merge depth. A departure at edge D lowers the reservation count in the
+  next cycle, ``obs_ready`` rises at D + 1 and a tone can be accepted at
+  D + 2, so a fifth tone 48 cycles after the first needs a latency of at most
+  46 cycles, as the plan states.
+- Reset. The capture chain, scale digits, codes, hold registers and output
+  register have no reset and need none, since ``stage_valid`` and
+  ``llr_valid`` reset on the ungated clock. In the stand-alone simulation,
+  893 one-cycle resets two cycles into a tone dropped that tone with no
+  stray word, and the next tone was exact.
+- The requirements set no limit on latency variation, and the partition's
+  ``llr_valid`` stays high for exactly one cycle.
