@@ -7,7 +7,7 @@ FLAT_STAGE ?= final
 FLAT_THREADS ?= 2
 FLAT_CORNERS ?= SS FF
 FLAT_MODES ?= func shift
-FLAT_STRICT ?= 0
+FLAT_STRICT ?= 1
 FLAT_OUT = $(FLAT_BUILD)/$(FLAT_STAGE)
 
 # INPUTS
@@ -94,4 +94,18 @@ flat-timing-bad:
 	  --out $(FLAT_BAD)/truncated > $(FLAT_BAD)/truncated.log 2>&1; \
 	  test $$? -ne 0 && grep -q "ERROR.*ports.csv" $(FLAT_BAD)/truncated.log || \
 	  { echo "flat-timing-bad: a truncated table was accepted"; exit 1; }
+	@test -s $(FLAT_OUT)/func_SS/ports.csv || { echo "missing $(FLAT_OUT)/func_SS: run flat-timing first"; exit 1; }
+	@for side in max min; do \
+	  rm -rf $(FLAT_BAD)/over_$$side; mkdir -p $(FLAT_BAD)/over_$$side; \
+	  cp -r $(FLAT_OUT)/func_SS $(FLAT_BAD)/over_$$side/func_SS; \
+	  python3 -c "import csv,sys; path, side = sys.argv[1:]; rows = list(csv.reader(open(path))); \
+	    row = next(r for r in rows[1:] if r[5] == 'timed'); \
+	    b, e, m = (6, 7, 8) if side == 'max' else (9, 10, 11); \
+	    row[e] = str(float(row[b]) + 1.0 if side == 'max' else float(row[b]) - 1.0); row[m] = '-1.0'; \
+	    csv.writer(open(path, 'w', newline='')).writerows(rows)" $(FLAT_BAD)/over_$$side/func_SS/ports.csv $$side; \
+	  python3 flow/flat_report.py --runs $(FLAT_BAD)/over_$$side --modes func --corners SS --strict \
+	    > $(FLAT_BAD)/over_$$side.log 2>&1; \
+	  test $$? -eq 1 && grep -q "^FAIL" $(FLAT_BAD)/over_$$side.log || \
+	    { echo "flat-timing-bad: a port beyond its $$side budget was accepted"; exit 1; }; \
+	done
 	@echo "flat-timing-bad: every bad input stopped the run"

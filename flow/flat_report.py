@@ -214,8 +214,8 @@ def main():
     for (mode, tile, port, status), bits in sorted(not_timed.items()):
         text.append(f"  {mode:<6}{tile}/{port} {status}" + (f" ({len(bits)} bits)" if len(bits) > 1 else ""))
     failed = [run for run in runs if run["summary"]["wns_ps"] < 0 or run["summary"]["whs_ps"] < 0]
-    verdict = "PASS" if not over and not failed else "FAIL"
-    text += ["", f"{verdict}  no port over its budget and no negative slack in any run"]
+    verdict = "PASS" if not over and not short and not failed else "FAIL"
+    text += ["", f"{verdict}  every port within its budget on both sides and no negative slack in any run"]
     with open(os.path.join(out, "summary.txt"), "w") as handle:
         handle.write("\n".join(text) + "\n")
 
