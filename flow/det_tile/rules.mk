@@ -40,7 +40,7 @@ DET_TILE_LEFS = $(DET_TILE_LEF)/asap7_tech_1x_201209.lef \
 
 .PHONY: det_tile-synth det_tile-floorplan det_tile-place det_tile-congestion \
 	det_tile-abstract det_tile-images det_tile-early det_tile-ci det_tile-checks \
-	det_tile-cts det_tile-route det_tile-gds det_tile-eco det_tile-eco2 det_tile-views
+	det_tile-cts det_tile-grt det_tile-route det_tile-gds det_tile-eco det_tile-eco2 det_tile-views
 
 # SYNTHESIS
 det_tile-synth:
@@ -62,6 +62,9 @@ det_tile-place: det_tile-floorplan
 # Each takes the database of the stage before as it stands.
 det_tile-cts:
 	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) cts
+
+det_tile-grt:
+	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) grt
 
 det_tile-route:
 	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) route
