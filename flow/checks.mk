@@ -8,9 +8,8 @@ OWN_STATUS = echo "exit status $$?" >>
 .PHONY: own-checks own-checks-bad xcheck
 
 # FOUR-STATE CHECK
-# Icarus runs the bench on the RTL as written and on the RTL as Yosys elaborates it. The second form
-# still gives a result where Icarus cannot parse the RTL. Its muxes pass an unknown select on to their
-# output, so it is the stricter of the two.
+# Icarus runs the bench on the RTL as written and on the RTL as Yosys elaborates it. The muxes of the
+# second form pass an unknown select on to their output, so it is the stricter of the two.
 XCHECK_FORMS ?= rtl elaborated
 XCHECK_BUILD = $(OWN_CHECKS_BUILD)/xcheck
 
@@ -50,7 +49,7 @@ own-checks:
 
 # BAD INPUTS
 # Each case must fail, and with the lines it was made for. The four-state case skips the reset by a
-# plusarg and runs on the elaborated form, which Icarus can compile.
+# plusarg and runs on the RTL as written.
 OWN_BAD = $(OWN_CHECKS_BUILD)/bad
 
 own-checks-bad:
@@ -77,10 +76,10 @@ own-checks-bad:
 	  grep -qF -- "$$line" $(OWN_BAD)/floorplan_final_top.log || \
 	    { echo "final top case: no line '$$line'"; exit 1; }; \
 	done
-	python3 flow/check_four_state.py --form elaborated --out $(OWN_BAD)/xcheck_no_reset --plusarg +skip_reset \
+	python3 flow/check_four_state.py --form rtl --out $(OWN_BAD)/xcheck_no_reset --plusarg +skip_reset \
 	  > $(OWN_BAD)/xcheck_no_reset.log 2>&1; test $$? -eq 1
 	@for output in obs_ready fac_ready llr_valid; do \
-	  grep -q "^FAIL  xcheck elaborated $$output: [0-9]* unknown of" $(OWN_BAD)/xcheck_no_reset.log || \
+	  grep -q "^FAIL  xcheck rtl $$output: [0-9]* unknown of" $(OWN_BAD)/xcheck_no_reset.log || \
 	    { echo "skipped reset: $$output did not fail"; exit 1; }; \
 	done
 	printf 'PASS  stray: an item\n' > $(OWN_BAD)/unfinished.log

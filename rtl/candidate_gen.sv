@@ -137,9 +137,11 @@ module candidate_gen #(
     logic [2:0]  count;
     logic [17:0] remainder;
     logic [17:0] limited;
+    logic [21:0] value;
     sign_clear[0] = 1'b1;
     for (int i = 1; i < 8; i++) begin
-      sign_clear[i] = ~difference[i][21];
+      value = difference[i];
+      sign_clear[i] = ~value[21];
     end
     for (int i = 0; i < 7; i++) begin
       pick[i] = sign_clear[i] & ~sign_clear[i+1];
@@ -150,9 +152,10 @@ module candidate_gen #(
     count[0] = pick[1] | pick[3] | pick[5] | pick[7];
     remainder = '0;
     for (int i = 0; i < 8; i++) begin
-      if (difference[i][21:17] == 5'b00000 || difference[i][21:17] == 5'b11111) begin
-        limited = difference[i][17:0];
-      end else if (difference[i][21]) begin
+      value = difference[i];
+      if (value[21:17] == 5'b00000 || value[21:17] == 5'b11111) begin
+        limited = value[17:0];
+      end else if (value[21]) begin
         limited = 18'sh20000;
       end else begin
         limited = 18'sh1fff0;
@@ -207,6 +210,9 @@ module candidate_gen #(
   // bit 6 - p for every constellation.
   function automatic dimension_t dimension_table(input logic [5:0] fine, input logic [2:0] bits, input logic present);
     dimension_t  result;
+    logic [5:0][5:0] counter;
+    logic [6:0][5:0] steps;
+    logic [6:0]  step_valid;
     logic [2:0]  shift;
     logic [5:0]  low_mask;
     logic [5:0]  ml;
@@ -219,16 +225,19 @@ module candidate_gen #(
     for (int p = 0; p < 6; p++) begin
       above = ml & 6'(8'hff << (6 - p));
       if (ml[5-p]) begin
-        result.counter[p] = above | (6'((7'd1 << (5 - p)) - 7'd1) & ~low_mask);
+        counter[p] = above | (6'((7'd1 << (5 - p)) - 7'd1) & ~low_mask);
       end else begin
-        result.counter[p] = above | 6'(7'd1 << (5 - p));
+        counter[p] = above | 6'(7'd1 << (5 - p));
       end
     end
     for (int d = 0; d < 7; d++) begin
       step = $signed(9'(ml)) + (9'(d - 3) <<< shift);
-      result.step[d] = step[5:0];
-      result.step_valid[d] = (step >= 0) && (step <= 63);
+      steps[d] = step[5:0];
+      step_valid[d] = (step >= 0) && (step <= 63);
     end
+    result.counter = counter;
+    result.step_valid = step_valid;
+    result.step = steps;
     return result;
   endfunction
 
@@ -282,6 +291,18 @@ module candidate_gen #(
     int         entry;
     logic signed [3:0] offset_i;
     logic signed [3:0] offset_q;
+    logic [5:0][5:0]   counter_i;
+    logic [5:0][5:0]   counter_q;
+    logic [6:0]        step_valid_i;
+    logic [6:0]        step_valid_q;
+    logic [6:0][5:0]   step_i;
+    logic [6:0][5:0]   step_q;
+    counter_i = di.counter;
+    counter_q = dq.counter;
+    step_valid_i = di.step_valid;
+    step_valid_q = dq.step_valid;
+    step_i = di.step;
+    step_q = dq.step;
     if (slot == 0) begin
       result.valid = 1'b1;
       result.index_i = di.ml;
@@ -290,20 +311,19 @@ module candidate_gen #(
       j = slot - 1;
       if (j < 6) begin
         result.valid = 3'(j) < bits;
-        result.index_i = di.counter[j];
+        result.index_i = counter_i[j];
         result.index_q = dq.ml;
       end else begin
         result.valid = (3'(j - 6) < bits) && !bpsk;
         result.index_i = di.ml;
-        result.index_q = dq.counter[j-6];
+        result.index_q = counter_q[j-6];
       end
     end else begin
       entry = slot - 13;
-      offset_i = neighbour(entry)[7:4];
-      offset_q = neighbour(entry)[3:0];
-      result.valid = di.step_valid[offset_i+3] && dq.step_valid[offset_q+3] && (!bpsk || offset_q == 0);
-      result.index_i = di.step[offset_i+3];
-      result.index_q = dq.step[offset_q+3];
+      {offset_i, offset_q} = neighbour(entry);
+      result.valid = step_valid_i[offset_i+3] && step_valid_q[offset_q+3] && (!bpsk || offset_q == 0);
+      result.index_i = step_i[offset_i+3];
+      result.index_q = step_q[offset_q+3];
     end
     return result;
   endfunction
@@ -369,6 +389,7 @@ module candidate_gen #(
   always_ff @(posedge clk) begin
     logic [2:0] shift0;
     logic [2:0] shift1;
+    logic [7:0][17:0] multiples;
     shift0 = 3'd6 - bits_per_dimension(cfg_e7[2:0]);
     shift1 = 3'd6 - top_bits_e7;
     if (valid_e7) begin
@@ -390,10 +411,11 @@ module candidate_gen #(
       ic_multiples[2][1] <= -(16'(r01imx3_e7) <<< 1);
       ic_multiples[3][0] <= -(16'(r11_e7) << 1);
       ic_multiples[3][1] <= -(16'(r11x3_e7) << 1);
-      issue_slice.multiples[0] <= -18'(r00_e7);
+      multiples[0] = -18'(r00_e7);
       for (int k = 1; k < 8; k++) begin
-        issue_slice.multiples[k] <= -18'(r00_odd_e7[k-1]);
+        multiples[k] = -18'(r00_odd_e7[k-1]);
       end
+      issue_slice.multiples <= multiples;
       issue_slice.shifted     <= 18'(r00_e7) << shift0;
       issue_slice.shifted_neg <= -(18'(r00_e7) << shift0);
       issue_slice.shift       <= shift0;

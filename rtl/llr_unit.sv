@@ -23,12 +23,16 @@ module llr_unit (
   // 3 goes from the multipliers straight into the output register, so it
   // holds the bits whose fields take at most one other source: I b0, I b1
   // and Q b5.
-  localparam int SLOT_BIT [GROUPS][LANES] = '{
-    '{2, 3, 4, 5, 6, 7},
-    '{8, 9, 10, 14, 15, 16},
-    '{17, 18, 19, 20, 21, 22},
-    '{0, 1, 11, 12, 13, 23}
-  };
+  function automatic int slot_bit(input int group, input int lane);
+    logic [0:LANES-1][4:0] row;
+    case (group)
+      0:       row = {5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd7};
+      1:       row = {5'd8, 5'd9, 5'd10, 5'd14, 5'd15, 5'd16};
+      2:       row = {5'd17, 5'd18, 5'd19, 5'd20, 5'd21, 5'd22};
+      default: row = {5'd0, 5'd1, 5'd11, 5'd12, 5'd13, 5'd23};
+    endcase
+    return row[lane];
+  endfunction
 
   logic [5:0]                      stage_valid;   // cycles 1 to 6 after in_valid
 
@@ -87,14 +91,15 @@ module llr_unit (
   // The minima change in the cycle after in_valid, so all four groups are
   // captured at once and shift towards the multipliers one group a cycle.
   always_ff @(posedge gated_clk) begin
+    logic [LANES-1:0][1:0][17:0] group;
     for (int g = 0; g < GROUPS; g++) begin
+      group = stash[(g + 1) % GROUPS];
       for (int l = 0; l < LANES; l++) begin
         if (in_valid || g == GROUPS - 1) begin
-          stash[g][l] <= in_minimum[2 * SLOT_BIT[g][l] +: 2];
-        end else begin
-          stash[g][l] <= stash[(g + 1) % GROUPS][l];
+          group[l] = {in_minimum[2 * slot_bit(g, l) + 1], in_minimum[2 * slot_bit(g, l)]};
         end
       end
+      stash[g] <= group;
     end
   end
 
@@ -145,15 +150,17 @@ module llr_unit (
   // alone, so they are never zeroed here.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
+      logic [LANES-1:0] group_present;
       for (int l = 0; l < LANES; l++) begin
         logic [2:0] code;
         int         p;
         logic       always_present;
-        code = codes[3 * (SLOT_BIT[g][l] / 12) +: 3];
-        p = SLOT_BIT[g][l] % 6;
-        always_present = (SLOT_BIT[g][l] % 12 < 6) ? (p == 0) : (p >= 1 && p <= 4);
-        slot_present[g][l] = always_present || code > 3'(p);
+        code = codes[3 * (slot_bit(g, l) / 12) +: 3];
+        p = slot_bit(g, l) % 6;
+        always_present = (slot_bit(g, l) % 12 < 6) ? (p == 0) : (p >= 1 && p <= 4);
+        group_present[l] = always_present || code > 3'(p);
       end
+      slot_present[g] = group_present;
     end
   end
 
@@ -165,12 +172,16 @@ module llr_unit (
       logic [9:0] low;
       logic [9:0] high;
       logic [9:0] high_borrow;
+      logic [LANES-1:0] group_present;
+      logic [1:0][17:0] pair;
       present = 1'b0;
       for (int g = 0; g < GROUPS; g++) begin
-        present = present | (stage_valid[g] & slot_present[g][l]);
+        group_present = slot_present[g];
+        present = present | (stage_valid[g] & group_present[l]);
       end
-      low = {1'b0, stash[0][l][1][8:0]} - {1'b0, stash[0][l][0][8:0]};
-      high = {1'b0, stash[0][l][1][17:9]} - {1'b0, stash[0][l][0][17:9]};
+      pair = stash[0][l];
+      low = {1'b0, pair[1][8:0]} - {1'b0, pair[0][8:0]};
+      high = {1'b0, pair[1][17:9]} - {1'b0, pair[0][17:9]};
       high_borrow = high - 10'd1;
       difference[l] <= present ? {low[9] ? high_borrow : high, low[8:0]} : 19'd0;
     end
@@ -193,16 +204,24 @@ module llr_unit (
     logic [1:0][WIDTH-1:0] t;
     logic [LOW:0]          low;
     int                    copy;
+    logic [7:0]            one;
+    logic [7:0]            two;
+    logic [7:0]            neg;
+    logic [18:0]           lane_difference;
     constant = 16'h8000;
     for (int l = 0; l < LANES; l++) begin
       copy = l * COPIES / LANES;
+      one = digit_one[copy];
+      two = digit_two[copy];
+      neg = digit_neg[copy];
       for (int k = 0; k < 8; k++) begin
-        constant[2*k] = digit_neg[copy][k];
+        constant[2*k] = neg[k];
       end
-      wide = WIDTH'($signed(difference[l]));
+      lane_difference = difference[l];
+      wide = WIDTH'($signed(lane_difference));
       for (int k = 0; k < 8; k++) begin
-        rows[k] = (((wide & {WIDTH{digit_one[copy][k]}}) | ((wide << 1) & {WIDTH{digit_two[copy][k]}}))
-                   ^ {WIDTH{digit_neg[copy][k]}}) << (2 * k);
+        rows[k] = (((wide & {WIDTH{one[k]}}) | ((wide << 1) & {WIDTH{two[k]}}))
+                   ^ {WIDTH{neg[k]}}) << (2 * k);
       end
       rows[8] = ((wide << 16) & {WIDTH{digit_top[copy]}}) | WIDTH'(constant);
       a = add3(rows[0], rows[1], rows[2]);
@@ -216,8 +235,8 @@ module llr_unit (
       product_sum[l] <= t[0][WIDTH-1:LOW];
       product_carry[l] <= t[1][WIDTH-1:LOW];
       product_low[l] <= low[LOW];
-      saturate[l] <= |((difference[l][17:6] ^ {12{difference[l][18]}}) & range_mask);
-      negative[l] <= difference[l][18];
+      saturate[l] <= |((lane_difference[17:6] ^ {12{lane_difference[18]}}) & range_mask);
+      negative[l] <= lane_difference[18];
     end
   end
 
@@ -239,10 +258,13 @@ module llr_unit (
       logic [6:0]      value;
       logic [6:0]      value_next;
       logic            over;
-      carry = (16-LOW+1)'(product_sum[l][15:LOW]) + (16-LOW+1)'(product_carry[l][15:LOW])
-              + (16-LOW+1)'(product_low[l]);
-      value = product_sum[l][22:16] + product_carry[l][22:16];
-      value_next = product_sum[l][22:16] + product_carry[l][22:16] + 7'd1;
+      logic [WIDTH-1:LOW] sum;
+      logic [WIDTH-1:LOW] carry_save;
+      sum = product_sum[l];
+      carry_save = product_carry[l];
+      carry = (16-LOW+1)'(sum[15:LOW]) + (16-LOW+1)'(carry_save[15:LOW]) + (16-LOW+1)'(product_low[l]);
+      value = sum[22:16] + carry_save[22:16];
+      value_next = sum[22:16] + carry_save[22:16] + 7'd1;
       if (carry[16-LOW]) begin
         over = beyond(value_next, negative[l]);
         llr[l] = value_next[5:0];
@@ -266,11 +288,13 @@ module llr_unit (
   // field only selects its source, and Q b5, present only at m = 6, needs
   // no select.
   always_comb begin
+    logic [LANES-1:0][5:0] group_llr;
     for (int l = 0; l < LANES; l++) begin
       for (int g = 0; g < GROUPS - 1; g++) begin
-        bit_llr[SLOT_BIT[g][l]] = held[GROUPS-2-g][l];
+        group_llr = held[GROUPS-2-g];
+        bit_llr[slot_bit(g, l)] = group_llr[l];
       end
-      bit_llr[SLOT_BIT[GROUPS-1][l]] = llr[l];
+      bit_llr[slot_bit(GROUPS-1, l)] = llr[l];
     end
   end
 

@@ -165,14 +165,16 @@ module metric_engine (
   // x is |d| - 1 for negative d, and |d|^2 = x^2 + 2x + 1 adds one row.
   function automatic logic [17:0] square(input logic signed [9:0] d);
     logic [8:0]       x;
+    logic [17:0]      row;
     logic [9:0][17:0] rows;
     x = d[8:0] ^ {9{d[9]}};
     for (int i = 0; i < 9; i++) begin
-      rows[i] = '0;
-      rows[i][2*i] = x[i];
+      row = '0;
+      row[2*i] = x[i];
       for (int j = i + 1; j < 9; j++) begin
-        rows[i][i+j+1] = x[i] & x[j];
+        row[i+j+1] = x[i] & x[j];
       end
+      rows[i] = row;
     end
     rows[9] = d[9] ? {8'd0, x, 1'b1} : 18'd0;
     return rows[0] + rows[1] + rows[2] + rows[3] + rows[4] + rows[5] + rows[6] + rows[7] + rows[8] + rows[9];
@@ -247,6 +249,7 @@ module metric_engine (
   always_ff @(posedge gated_clk) begin
     logic [7:0][21:0] offset;
     logic [7:1]       clear;
+    logic [2:0]       high;
     logic [21:0]      difference;
     logic [1:0][21:0] pair;
     logic signed [20:0] top_value;
@@ -257,9 +260,10 @@ module metric_engine (
         difference = pair[0] + pair[1];
         clear[i] = ~difference[21];
       end
-      fine_high_s1[d][2] <= clear[4];
-      fine_high_s1[d][1] <= (clear[2] & ~clear[4]) | clear[6];
-      fine_high_s1[d][0] <= (clear[1] & ~clear[2]) | (clear[3] & ~clear[4]) | (clear[5] & ~clear[6]) | clear[7];
+      high[2] = clear[4];
+      high[1] = (clear[2] & ~clear[4]) | clear[6];
+      high[0] = (clear[1] & ~clear[2]) | (clear[3] & ~clear[4]) | (clear[5] & ~clear[6]) | clear[7];
+      fine_high_s1[d] <= high;
       u_s1[d] <= u_sum_s0[d] + u_carry_s0[d];
       top_value = t_sum_s0[d] + t_carry_s0[d];
       top_residual_s1[d] <= residual(22'(top_value));
@@ -274,17 +278,19 @@ module metric_engine (
     logic [7:0][21:0]   offset;
     logic signed [21:0] value;
     logic [2:0]         high;
+    logic [2:0][18:0]   trial;
     offset = step_offsets(trial_multiples);
     for (int d = 0; d < 2; d++) begin
       high = fine_high_s1[d];
       value = u_s1[d] + offset[high];
       remainder_s2[d] <= limit18(value);
       value = u_s1[d] + offset[4];
-      trial_s2[d][0] <= limit19(value);
+      trial[0] = limit19(value);
       value = u_s1[d] + offset[{high[2], 2'b10}];
-      trial_s2[d][1] <= limit19(value);
+      trial[1] = limit19(value);
       value = u_s1[d] + offset[{high[2:1], 1'b1}];
-      trial_s2[d][2] <= limit19(value);
+      trial[2] = limit19(value);
+      trial_s2[d] <= trial;
       top_square_s2[d] <= square(top_residual_s1[d]);
     end
     fine_high_s2 <= fine_high_s1;
@@ -306,6 +312,8 @@ module metric_engine (
     logic signed [2:0][9:0]  res_trial;
     logic signed [9:0]       res_high;
     logic signed [19:0]      value;
+    logic [2:0][18:0]        trial;
+    logic [2:0]              high;
     logic signed [18:0]      high_trial;
     logic [7:1]  clear;
     logic [2:0]  low;
@@ -325,6 +333,8 @@ module metric_engine (
     offset[7] = 20'($signed(slice_multiples[3])) <<< 1;
     low_mask = 6'((7'd1 << slice_shift) - 7'd1);
     for (int d = 0; d < 2; d++) begin
+      trial = trial_s2[d];
+      high = fine_high_s2[d];
       for (int i = 0; i < 8; i++) begin
         value_c[i] = 20'($signed(remainder_s2[d])) + offset[i];
         value_o[i] = 20'($signed(remainder_s2[d])) + 20'($signed(slice_multiples[i]));
@@ -332,19 +342,20 @@ module metric_engine (
         res_o[i] = residual(22'($signed(value_o[i])));
       end
       for (int i = 1; i < 8; i++) begin
-        clear[i] = ~value_c[i][19];
+        value = value_c[i];
+        clear[i] = ~value[19];
       end
       low[2] = clear[4];
       low[1] = (clear[2] & ~clear[4]) | clear[6];
       low[0] = (clear[1] & ~clear[2]) | (clear[3] & ~clear[4]) | (clear[5] & ~clear[6]) | clear[7];
       for (int j = 0; j < 3; j++) begin
-        value = 20'($signed(trial_s2[d][j])) + 20'($signed(fine_high_s2[d][2-j] ? slice_shifted_r00 : slice_shifted_r00_neg));
+        value = 20'($signed(trial[j])) + 20'($signed(high[2-j] ? slice_shifted_r00 : slice_shifted_r00_neg));
         res_trial[j] = residual(22'(value));
       end
       case (slice_shift)
-        3'd5:    begin high_trial = trial_s2[d][0]; high_bit = fine_high_s2[d][2]; end
-        3'd4:    begin high_trial = trial_s2[d][1]; high_bit = fine_high_s2[d][1]; end
-        default: begin high_trial = trial_s2[d][2]; high_bit = fine_high_s2[d][0]; end
+        3'd5:    begin high_trial = trial[0]; high_bit = high[2]; end
+        3'd4:    begin high_trial = trial[1]; high_bit = high[1]; end
+        default: begin high_trial = trial[2]; high_bit = high[0]; end
       endcase
       value = 20'(high_trial) + 20'($signed(high_bit ? slice_shifted_r00_neg : slice_shifted_r00));
       res_high = residual(22'(value));
@@ -384,12 +395,12 @@ module metric_engine (
       // A BPSK bottom layer has no Q level: its residual is z itself, which
       // is the trial of bit 5.
       if (d == 1 && slice_bpsk) begin
-        ml = residual(22'($signed(trial_s2[d][0])));
+        ml = residual(22'($signed(trial[0])));
       end
       ml_residual_s3[d] <= ml;
       counter_residual_s3[d] <= counter;
 
-      fine = {fine_high_s2[d], low};
+      fine = {high, low};
       aligned = fine & ~low_mask;
       for (int p = 0; p < 6; p++) begin
         bottom_bits_s3[6*d+p] <= aligned[5-p] ^ ((p == 0) ? 1'b0 : aligned[6-p]);
@@ -404,9 +415,10 @@ module metric_engine (
   always_ff @(posedge gated_clk) begin
     for (int d = 0; d < 2; d++) begin
       ml_square_s4[d] <= square(ml_residual_s3[d]);
-      for (int p = 0; p < 6; p++) begin
-        counter_square_s4[d][p] <= square(counter_residual_s3[d][p]);
-      end
+    end
+    for (int p = 0; p < 6; p++) begin
+      counter_square_s4[0][p] <= square(counter_residual_s3[0][p]);
+      counter_square_s4[1][p] <= square(counter_residual_s3[1][p]);
     end
     top_metric_s4 <= 19'(top_square_s3[0]) + 19'(top_square_s3[1]);
     valid_s4 <= valid_s3;

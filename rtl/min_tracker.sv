@@ -79,10 +79,12 @@ module min_tracker #(
   // gets the own metric at the bottom ML value and the counter metric at the
   // other.
   always_comb begin
+    logic [NUM_ENGINES-1:0] less;
     for (int a = 0; a < NUM_ENGINES; a++) begin
       for (int b = 0; b < NUM_ENGINES; b++) begin
-        metric_less[a][b] = (b < a) ? (in_metric[a] < in_metric[b]) : (in_metric[a] <= in_metric[b]);
+        less[b] = (b < a) ? (in_metric[a] < in_metric[b]) : (in_metric[a] <= in_metric[b]);
       end
+      metric_less[a] = less;
     end
   end
 
@@ -90,6 +92,9 @@ module min_tracker #(
     logic [NUM_ENGINES-1:0][17:0] contribution;
     logic [NUM_ENGINES-1:0]       eligible;
     logic [NUM_ENGINES-1:0]       win;
+    logic [NUM_ENGINES-1:0]       less;
+    logic [11:0][17:0]            counter;
+    logic [11:0]                  bits;
     logic [17:0]                  best;
     for (int h = 0; h < 12; h++) begin
       for (int v = 0; v < 2; v++) begin
@@ -97,7 +102,9 @@ module min_tracker #(
           if (!in_valid[e]) begin
             contribution[e] = ABSENT;
           end else begin
-            contribution[e] = (in_bottom_bits[e][h] == 1'(v)) ? in_metric[e] : in_counter[e][h];
+            bits = in_bottom_bits[e];
+            counter = in_counter[e];
+            contribution[e] = (bits[h] == 1'(v)) ? in_metric[e] : counter[h];
           end
         end
         reduced[2*h+v] <= engine_minimum(contribution);
@@ -106,14 +113,16 @@ module min_tracker #(
     for (int h = 12; h < 24; h++) begin
       for (int v = 0; v < 2; v++) begin
         for (int e = 0; e < NUM_ENGINES; e++) begin
-          eligible[e] = in_valid[e] && (in_top_bits[e][h-12] == 1'(v));
+          bits = in_top_bits[e];
+          eligible[e] = in_valid[e] && (bits[h-12] == 1'(v));
         end
         best = ABSENT;
         for (int a = 0; a < NUM_ENGINES; a++) begin
           win[a] = eligible[a];
+          less = metric_less[a];
           for (int b = 0; b < NUM_ENGINES; b++) begin
             if (b != a) begin
-              win[a] = win[a] & (!eligible[b] | metric_less[a][b]);
+              win[a] = win[a] & (!eligible[b] | less[b]);
             end
           end
         end

@@ -92,14 +92,16 @@ module rotation_unit (
   // Leaving two unmasked by one takes a gate off the first stage.
   function automatic digits_t booth_digits(input logic signed [9:0] q);
     digits_t     result;
+    digit_t      digit;
     logic [10:0] code;
     logic [2:0]  triple;
     code = {q, 1'b0};
     for (int i = 0; i < 5; i++) begin
       triple = code[2*i +: 3];
-      result[i].one = triple[1] ^ triple[0];
-      result[i].two = triple[2] ^ triple[1];
-      result[i].neg = triple[2];
+      digit.one = triple[1] ^ triple[0];
+      digit.two = triple[2] ^ triple[1];
+      digit.neg = triple[2];
+      result[i] = digit;
     end
     return result;
   endfunction
@@ -112,9 +114,12 @@ module rotation_unit (
   // SAME DIGITS WITH THEIR OWN SIGN MULTIPLEXERS
   function automatic digits_t with_signs(input digits_t d, input logic second, input logic [9:0] first_entry, input logic [9:0] second_entry);
     digits_t result;
+    digit_t  digit;
     result = d;
     for (int i = 0; i < 5; i++) begin
-      result[i].neg = second ? second_entry[2*i + 1] : first_entry[2*i + 1];
+      digit = d[i];
+      digit.neg = second ? second_entry[2*i + 1] : first_entry[2*i + 1];
+      result[i] = digit;
     end
     return result;
   endfunction
@@ -124,19 +129,23 @@ module rotation_unit (
   // column 2i of row i + 1, and row 5 holds the one of row 4.
   function automatic product_rows_t booth_rows(input logic signed [11:0] y, input digits_t d, input logic negate);
     product_rows_t result;
+    digit_t        digit;
     logic          neg;
     logic          carry_in;
     logic [12:0]   selected;
     logic [12:0]   magnitude;
+    logic [23:0]   row;
     carry_in = 1'b0;
     for (int i = 0; i < 5; i++) begin
-      neg = d[i].neg ^ negate;
-      selected = d[i].one ? {y[11], y} : (d[i].two ? {y, 1'b0} : 13'd0);
+      digit = d[i];
+      neg = digit.neg ^ negate;
+      selected = digit.one ? {y[11], y} : (digit.two ? {y, 1'b0} : 13'd0);
       magnitude = selected ^ {13{neg}};
-      result[i] = 24'({~magnitude[12], magnitude[11:0]}) << (2 * i);
+      row = 24'({~magnitude[12], magnitude[11:0]}) << (2 * i);
       if (i > 0) begin
-        result[i][2*i - 2] = carry_in;
+        row[2*i - 2] = carry_in;
       end
+      result[i] = row;
       carry_in = neg;
     end
     result[5] = 24'(carry_in) << 8;
@@ -219,7 +228,9 @@ module rotation_unit (
   end
 
   always_ff @(posedge clk) begin
-    partial <= level2;
+    for (int k = 0; k < 2; k++) begin
+      partial[k] <= level2[k];
+    end
   end
 
   // STAGE B: TWO 4:2 LEVELS, BLOCK ADDS
