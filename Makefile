@@ -27,6 +27,7 @@ include flow/mimo_detector/rules.mk
 include flow/checks.mk
 include flow/scan.mk
 include flow/flat.mk
+include flow/handoff.mk
 include flow/power.mk
 include flow/spine_rule.mk
 include tests/coverage.mk
