@@ -12,3 +12,9 @@ source constraints/det_tile_ports.sdc
 # timed at 941 ps here. Sign-off holds both constant in each mode, and their
 # hold checks stay.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
+
+# Each scan_in pin drives only the scan input of its chain's first flop, whose
+# setup check the library conditions on SE, so it exists only in shift (10 ns),
+# where sign-off's shift mode times it. Its setup at 941 ps is not timed here,
+# and its hold check stays, so that hold against the early arrival is repaired.
+set_false_path -setup -from [get_ports {scan_in[*]}]
