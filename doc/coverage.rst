@@ -34,20 +34,28 @@ target runs in CI.
 Mutants
 -------
 
-The sign-off's mutant check of ``det_tile`` runs the twelve bench runs on each
-mutant. Seven mutants of the last draw survive, and none of them can change a
-port of ``mimo_detector`` under the specification's port rules, so no run was
-added for them. Five only open a clock gate more often or load a register in
-cycles whose value is never read. Two change an internal value that the
-squares of the metric path map back to the same result.
+The sign-off's mutant check of ``det_tile`` runs the twelve bench runs on
+each mutant. The draw below comes from ``signoff run signoff/det_tile.toml
+--only lock,design,mutants -j 3`` on the RTL of commit c9dfabc, before the
+Booth row 7 tones described at the end were added. It caught 26 of 30 mutants
+(86.7%) and 19 of 20 control mutants (95%). One mutant of each draw was set
+aside by the sign-off's RAM rule and redrawn, and two control mutants were
+proved equivalent. Five survive, and none of them can change a port of
+``mimo_detector`` or of the partition. Three only open a clock gate more
+often or load registers in cycles whose value is never read. Survivor 11
+changes an internal value that the squares of the metric path map back to
+the same result, and survivor 25 changes nothing, since the bit that it
+forces is always 0.
 
-Each survivor was applied by hand to a copy of the RTL and simulated on the
-bench with every top port and the four tiles' output ports recorded in every
-cycle. Against the unchanged RTL, the top ports were identical in every cycle
-of the twelve runs, from zero and all-ones start states, and of 60 more runs of
-the ``reset``, ``reset_load`` and ``stalls`` tests on other seeds, which place
-resets at other points of the traffic. The same comparison finds the two
-control faults named after the table.
+Each survivor was switched on in the sign-off's own mutant bench, with every
+top port recorded in every cycle, and compared with the same bench with no
+mutant on. The comparison covers the twelve runs from zero and from all-ones
+start states, and 60 more runs of the ``reset``, ``reset_load`` and
+``stalls`` tests on seeds 4 to 23, which place resets at other points of the
+traffic. The top ports were identical in every cycle of all 144 runs. The
+ports of the four partition copies were identical in every cycle of the
+twelve runs from zero start states as well. The same recording tells caught
+mutants 0, 2 and 10 apart from the design within the first run.
 
 .. list-table::
    :header-rows: 1
@@ -58,19 +66,20 @@ control faults named after the table.
    * - 6, ``u_gate_trackers`` test enable stuck at 1
      - The trackers' clock gate never closes, so the pre-reduction registers
        load in idle cycles.
-     - The running minima and the tone context load under their own enables.
-       The pre-reduction registers are read only in the cycle after an active
-       engine output, when the gate is open anyway. The extra loads reach the
-       tile's ``llr_data`` only in cycles with ``llr_valid`` low, and the spine
-       takes a tile's word only with that tile's valid.
-   * - 12, engine 1, saturation of trial 2 in S2
-     - A trial of fine-index bit 3 below -2^18 is held as 2^18 - 1 instead of
-       -2^18.
-     - The trial enters the metrics only through a residual and its square.
-       A saturated trial plus the shifted ``r00`` gives a residual of -511 or
-       511, whose squares are equal. A SAT proof on the RTL's own functions
-       covers every 22-bit sum and every 18-bit offset.
-   * - 18, engine 1, ``active[3]`` inverted
+     - The running minima load only with ``reduced_active``, and the LLR
+       unit captures them only with the tracker's final valid. The unit's
+       group 3 capture register reloads in every cycle that its own gate is
+       open, but a lane reaches those values only after its fourth group,
+       when the difference is forced to zero.
+   * - 11, engine 1, sign of a saturated trial 2 in S2 stuck at 0
+     - A trial of fine-index bit 3 below -2^18 is held as 2^18 - 1 instead
+       of -2^18.
+     - The trial enters the metrics only through residuals and their
+       squares, and the bottom bits come from the decisions alone. A
+       saturated trial lies at least 2^18 from zero and the shifted ``r00``
+       added to it is below 2^17, so its residuals are -511 in the design and
+       511 in the mutant, whose squares are equal.
+   * - 17, engine 1, ``active[3]`` inverted
      - Engine 1 reports busy in nearly every cycle, so the engines' clock gate
        rarely closes.
      - Engine 1's ``active`` bits feed only its busy output. Engine 0's busy is
@@ -79,93 +88,91 @@ control faults named after the table.
    * - 25, engine 1, counter metrics, bit 1 of ``b & c`` stuck at 0
      - The carry of bit 1 of the two squares in the 3:2 compressor is dropped.
      - Both operands are squares, and bit 1 of a square is always 0, so the
-       AND is constant (proved by SAT). The same fault on bit 2, which drops a
-       carry of 8, fails six of the twelve runs.
-   * - 95, ``u_llr`` busy with ``valid_e27`` stuck at 1
-     - The LLR unit's clock gate never closes, so its output register loads
-       again in the cycle after each word.
-     - The tile's ``llr_data`` then changes only while its ``llr_valid`` is
-       low, and the spine gates each tile's word by its own valid.
-   * - 102, engine 1, reset condition of ``active`` inverted
+       AND is constant.
+   * - 106, engine 1, reset condition of ``active`` inverted
      - Engine 1's ``active`` is cleared at every edge outside reset, so its
        busy is the issue signal alone.
-     - As for survivor 18, engine 0 keeps the gate open for every candidate,
+     - As for survivor 17, engine 0 keeps the gate open for every candidate,
        and engine 1's ``out_active`` is not read.
-   * - 111, ``u_rotation``, load condition of ``out_r01re`` inverted
-     - The register loads in every cycle except the tone's ``valid_e6`` cycle.
-     - Its input is the factor store's read data, which loads once per tone,
-       four edges before the tone's load of the output register, and then
-       holds for at least 12 cycles by the tile's tone spacing. The value
-       loaded one edge early is therefore the same, and the candidate
-       generator reads the register only in the cycle after ``valid_e6``.
-
-The control faults that the comparison caught are the bit-2 carry above and
-a stuck bit 13 of the rotated ``y'1`` real part, which fails all twelve runs.
 
 The sign-off's mutant check of ``mimo_detector`` draws its own mutants over
-the whole top. Six of its last draw survived the twelve runs. Two of them
-could change the ports under the specification's port rules, and the bench
-now catches both. The other four cannot change a port. Each was applied by
-hand to a copy of the RTL, in the one instance that the draw names, and run
-on the probe bench described above.
+the whole top. The draw below comes from ``signoff run
+signoff/mimo_detector.toml --only lock,design,mutants -j 3`` on the same RTL
+and bench. It caught 27 of 30 mutants (90%), with one more proved
+equivalent, and 19 of 20 control mutants (95%), with four proved equivalent.
+Four survive, and none of them can change a port. Each was compared in the
+sign-off's mutant bench as above, in the one instance that the draw names,
+and the top ports were identical in every cycle of the 144 runs. Caught
+mutants 0, 2 and 12 differ within the first run.
 
 .. list-table::
    :header-rows: 1
 
    * - Survivor
      - Change in behaviour
-     - Outcome
-   * - 6, ``u_tile1.u_llr``, bit 0 of the rounded value inverted in the
-       lower limit test
-     - A field that rounds to exactly -32 leaves as -32 instead of -31. Any
-       other value gives the same result, since -31 is clamped to itself.
-     - Caught. The ``isolated`` case ends with a symbol of 4096-QAM on both
-       streams in which each tone of tile 1 has a scale chosen so that one
-       of its 24 fields rounds to -32 with a scale that is not a power of
-       two, so the range test does not saturate it first. A copy with the
-       fault on any one of the 24 fields fails the run, and the old runs
-       reached -32 only on 12 of them.
+     - Why no port shows it
    * - 14, ``u_tile0.u_gate_engines`` enable stuck at 1
      - The engines' clock gate of tile 0 never closes, so the engine
        registers load in idle cycles.
-     - Not visible. The engines' ``active`` pipeline runs on the free
-       clock, and the running minima load only in the cycle after engine
-       0's ``out_active``, when the gate is open anyway. The extra loads are
+     - The engines' ``active`` pipeline runs on the free clock, and the
+       running minima load only in the cycle after engine 0's
+       ``out_active``, when the gate is open anyway. The extra loads are
        never read.
-   * - 25, ``u_tile3`` engine 1, lower limit of a 4096-QAM level residual
-       compared with -512
+   * - 26, ``u_tile3`` engine 1, lower limit of the 4096-QAM level residual
+       ``r - 7 r00`` compared with -512
      - A quotient of exactly -512 is passed on instead of being clamped to
-       -511. A SAT proof on the RTL's ``residual`` function shows that no
-       other input differs.
-     - Open. The residual is ``r - 7 r00`` and is read as a counter residual
-       only when the fine index is 2. Its square at -512 wraps to 0, so a
-       tone that meets the condition would change an LLR, but no stimulus
-       that reaches it has been built yet.
-   * - 27, ``u_tile3`` engine 0, bit 1 of the BPSK residual quotient
+       -511, and its square wraps to 0.
+     - This residual is selected only when the step 2 index of the
+       remainder ``r`` is 2 (counter of bit 5), 3 (ML) or 4 and above
+       (counter of bit 3). An index of 2 or more needs ``r`` >= 4 ``r00``, so
+       the residual is at least -3 ``r00`` and its quotient at least -192.
+       An enumeration of every 12-bit ``r00`` and every 18-bit remainder
+       through the decision and select equations of S3 finds no selected
+       quotient below -192, while the same enumeration on ``r - 9 r00``,
+       which the index selects below 4, finds -512. No stimulus can reach
+       this mutant, and it has no test.
+   * - 28, ``u_tile3`` engine 0, bit 1 of the BPSK residual quotient
        inverted in the upper limit test
      - None. The limit is 511, and flipping bit 1 moves a value within its
        aligned group of four, which never crosses 512.
-     - Equivalent. A SAT proof on the RTL's ``residual`` function against
-       the mutated copy covers every 22-bit input.
-   * - 93, ``u_factor``, ``~transfer`` stuck at 1 in the discard path of
-       ``fac_ready``
-     - Outside a window ``fac_ready`` stays high after a discarded word, so
-       a word with ``fac_first`` offered right after it is taken at once,
-       before the window has waited for the last admission.
-     - Caught. The bench now fails a load whose first word is taken fewer
-       than 6 cycles after the last admission, and the ``short`` case offers
-       a discarded word right after a tone and a short load right after
-       that word. The copy takes the first word 3 cycles after the
-       admission, and the unchanged RTL takes it after exactly 6.
+     - Equivalent. The compare gives the same result for all 8192 values of
+       the 13-bit quotient. The same enumeration on bit 9 finds 1024 that
+       differ.
    * - 113, ``u_tile3.u_rotation``, load condition of ``out_cfg`` inverted
      - The register loads in every cycle except the tone's ``valid_e6``
        cycle.
-     - Not visible. Its input is the tile's tone buffer, which loads five
-       edges before the ``valid_e6`` edge and then holds for at least 12
-       cycles. The candidate generator reads the register only in the cycle
-       after ``valid_e6``, when it holds the same value.
+     - Its input is the tile's tone buffer, which loads five edges before
+       the ``valid_e6`` edge and then holds for at least 12 cycles. The
+       candidate generator reads the register only in the cycle after
+       ``valid_e6``, when it holds the same value.
 
-For survivors 14, 27 and 113 the top ports and the tiles' output ports were
-identical in every cycle of the twelve runs. In the ``reset`` run the
-comparison starts at its first reset, because the copies draw other random
-start states.
+Tests added for survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Earlier top draws left two survivors that reached the ports, and the bench
+gained a test for each. For a fault in the lower limit test of the earlier
+LLR unit, the ``isolated`` case has a symbol in which one field of each tile
+1 tone rounds to exactly -32 at a scale that is not a power of two. For a
+fault that kept ``fac_ready`` high after a discarded factor word, the bench
+fails a load whose first word is taken fewer than 6 cycles after the last
+admission, and the ``short`` case offers a discarded word right after a tone
+and a short load right after that word. Both tests stay in the bench.
+Neither fault is in the current draws, and the lower limit tones were not
+checked again against the current LLR unit.
+
+A top draw on the LLR unit of commit 2272a2d left a survivor that the draws
+above do not contain: bit 1 of ``wide & one[k]`` stuck at 0 for Booth row 7
+in lane 0 of ``u_tile3.u_llr``. When radix-4 digit 7 of S is +1 and the
+difference has bit 1 set, the fault takes 2^15 off the product, so a field
+whose product rounds up rounds down instead. A copy of the current RTL with
+this fault in lane 0 of tile 3 passed all twelve runs.
+
+The ``isolated`` case now ends with a symbol of four 4096-QAM tones, one per
+tile, at scales from 2^13 to 3 x 2^13 - 1, where digit 7 is +1. Each tone's
+observation and scales are chosen so that every one of the six lanes has a
+field whose difference has bit 1 set and whose product rounds up. With the
+faulty copy the ``isolated`` run now fails at the fourth tone (field 8 is 8
+instead of 9), and copies with the fault in lane 5 of tile 3 and in lane 3
+of tile 0 fail as well. The unchanged RTL passes. The same fault in rows 0
+to 2 moves the product by at most 32 of the 65536 of one LLR step, so only a
+tone close to a rounding tie shows it. No such mutant is in the draws above.

@@ -416,6 +416,14 @@ def case_isolated(case):
         else:
             case.tone(i, i == 0, 39)
 
+    # one tone per tile in which every lane of the LLR unit has a field that Booth row 7 decides
+    channels = [random_channel(rng, (stream_gain(rng, 6, 16384), stream_gain(rng, 6, 16384))) for _ in range(4)]
+    case.load(channels)
+    for i in range(4):
+        word, llr_scale, noise_scale = row_seven_tone(case, channels[i])
+        case.config(6, 6, llr_scale, noise_scale)
+        case.tone_word(word, i == 0)
+
 
 def lower_limit_tone(case, channel, field):
     """Observation and scales at which an LLR field of 4096-QAM rounds to -32 before saturation."""
@@ -435,6 +443,51 @@ def lower_limit_tone(case, channel, field):
                         raise det.CaseError("field %d of a lower-limit tone is %d" % (field, result.llrs[field]))
                     return word, llr_scale, noise_scale
     raise det.CaseError("no lower-limit tone for field %d" % field)
+
+
+# Fields of 4096-QAM on both streams that share each of the LLR unit's six lanes, groups 0 to 3
+LLR_LANES = ((2, 8, 17, 0), (3, 9, 18, 1), (4, 10, 19, 11), (5, 14, 20, 12), (6, 15, 21, 13), (7, 16, 22, 23))
+
+
+def scale_splits(low, high):
+    """LLR and noise scale of each product from low to high - 1 that two 8-bit scales can give."""
+    splits = {}
+    for llr_scale in range(1, 256):
+        for noise_scale in range(llr_scale, 256):
+            if low <= llr_scale * noise_scale < high:
+                splits.setdefault(llr_scale * noise_scale, (llr_scale, noise_scale))
+    return splits
+
+
+# Scales whose radix-4 digit 7 is +1
+ROW_SEVEN_SCALES = scale_splits(8192, 24576)
+
+
+def row_seven_decides(difference, scale):
+    """True if the product bit of weight 2^15 that Booth row 7 adds for m1 - m0 changes the LLR."""
+    if not difference & 2:
+        return False
+    return det.llr_value(0, difference, scale) != det.saturate((difference * scale) // 65536, -det.LLR_MAX,
+                                                               det.LLR_MAX)
+
+
+def row_seven_tone(case, channel):
+    """Observation and scales of a 4096-QAM tone in which every lane of the LLR unit has a field decided by
+    bit 1 of Booth row 7.
+
+    Radix-4 digit 7 of a scale from 2^13 to 3 x 2^13 - 1 is +1, so row 7 is m1 - m0 shifted by 14, and its
+    bit 1 weighs 2^15. For a difference with bit 1 set whose product rounds up, that bit alone makes the
+    LLR round up.
+    """
+    for _ in range(1000):
+        word, _ = transmit(case.rng, channel, 6, 6, 39)
+        result = det.detect_tone(word, channel.word, det.pack_tone_cfg(6, 6, 1), case.engines)
+        differences = [m1 - m0 for m0, m1 in result.minima]
+        for scale in sorted(ROW_SEVEN_SCALES):
+            if all(any(row_seven_decides(differences[field], scale) for field in lane) for lane in LLR_LANES):
+                llr_scale, noise_scale = ROW_SEVEN_SCALES[scale]
+                return word, llr_scale, noise_scale
+    raise det.CaseError("no tone in which Booth row 7 decides a field of every lane")
 
 
 def extreme_factor(rng, j):
