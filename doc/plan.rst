@@ -614,12 +614,162 @@ partition's own workload power, its four SRAMs' 6 mW included, at the
 partition's M6 supply pins, and it is fed at bump sites on M9 over the L
 only.
 
-The bumps are copper pillars at a 100 um pitch with 50 um pads, VDD and VSS
-in a checkerboard, and each pad lands on the M9 straps of its own net. Sites
-whose pad would overlap the notch are left out, which leaves 12 VDD and 11 VSS
-bumps (flow/power_bumps.py writes the feed points). Power is taken at the
-typical corner from the workload run, over its first symbol at the full tone
-rate.
+Power grid of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's grid is sized for the current that the sign-off draws, at the
+static drop limit of 2% of 0.7 V (14 mV on each rail). Power is taken at the
+typical corner. Each partition draws 61.27 mW in its own sign-off run, so the
+four copies draw 245.1 mW and the top's own cells 8.4 mW (253.5 mW in the
+sign-off of the top's run 9, mimo_detector run 5 record). That is 87.5 mA
+for each partition and 362 mA in all, on each rail.
+
+The drop analysis draws a partition's current at the middle of each of its
+M6 supply pins. Every pin spans the partition's width, so a partition appears
+as a line of 31 current sources on its vertical center line, 2.82 mA each and
+5.4 um apart, on each rail. In run 9 the worst point was such a source
+(81.2 mV at u_tile1, x = 354.0 um, the partition's center line). The part
+of the grid that decides the drop is therefore the path from those points to
+the bumps, and the grid is built around it.
+
+Sheet resistances are the kit's extraction rules, as the sign-off uses them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Resistance
+   * - M6
+     - 0.38 ohm/sq
+   * - M7, M8, M9
+     - 0.40 ohm/sq
+   * - V6, V7
+     - 8.2 ohm per cut
+   * - V8
+     - 6.3 ohm per cut
+
+Grid
+^^^^
+
+- **M7 over the partitions.** A VSS and a VDD strap of 0.544 um, 0.136 um
+  apart, every 10.8 um. One pair stands 0.34 um either side of the
+  partition's center line, so the middle of every pin is 0.34 um of M6 from a
+  via of its own net. The pitch keeps the lateral drop along a pin, for the
+  current that the partition really spreads over its width, at 0.25 mV
+  (13.0 uA/um on 1.32 ohm/um over 10.8 um). The pairs come from the macro
+  grid of det_tile, which replaces the top's own M7 straps over each copy.
+- **V6 on the partition pins.** Every strap takes an array on every pin of
+  its net that it crosses: 28 cuts at a 78 nm pitch (0.544 x 0.288 um), 8 on
+  the partial strap at the edge. That is 21 straps on each of the 31 pins, or
+  651 arrays and 17,608 cuts for each rail of each partition.
+- **M7 elsewhere.** Over the leg, the spine and the channels the top's own
+  straps of 0.544 um run every 10.8 um for each net, as in run 9.
+- **M8 and M9.** Straps of 1.6 um every 5.4 um for each net, horizontal on M8
+  and vertical on M9, with 1.1 um between the two nets. A strap this wide
+  needs 1.0 um of space, so this is the densest mesh that the deck allows, and
+  it is the main mesh because neither layer carries signals. Each layer has an
+  effective sheet resistance of 1.35 ohm/sq in its own direction, a quarter
+  of that of run 9's 1.6 um every 21.6 um. The M8 straps are placed so that
+  each net's strap lies within 1.6 um of that net's pins in both partition
+  rows.
+- **Bumps.** Copper pillars at a 60 um pitch with 30 um pads, VDD and VSS in
+  a checkerboard, 31 of each over the L. One column stands on the die's
+  vertical axis, which puts a column within 1.4 um of each partition's center
+  line, and the rows are placed so that the pads of the band's lowest row just
+  clear the notch. With the array centered on the die instead, u_tile1 lost
+  the bumps along its lower edge to the notch, and that was run 9's worst
+  point.
+
+Drop budget
+^^^^^^^^^^^
+
+For each rail at a partition's center line, with 2.82 mA at each pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Derivation
+     - Drop
+   * - M6 pin to its via
+     - 0.34 um of 0.288 um M6: 0.45 ohm
+     - 1.3 mV
+   * - V6 array
+     - 8.2 ohm / 28 cuts: 0.29 ohm
+     - 0.8 mV
+   * - M7 to the nearest M8 straps
+     - at most 1.6 um and 3.8 um to the two neighbours on 0.74 ohm/um: 0.83 ohm
+     - 2.3 mV
+   * - V7 array
+     - 8.2 ohm / 147 cuts
+     - 0.2 mV
+   * - M8 and M9 to the bumps
+     - run 9's 63 mV in this part, scaled by the sheet resistance (1/4) and the
+       square of the bump pitch (0.36)
+     - 5.7 mV
+   * - Total
+     -
+     - 10.3 mV (1.5%)
+
+The stages below M8 take 4.6 mV, so the mesh and the bumps must hold the
+rest under 9.4 mV. With the run 9 mesh (5.4 ohm/sq) that needs a bump pitch
+under 39 um, and at the planned 100 um pitch the new mesh alone gives about
+16 mV in this part, so both had to change.
+
+M7 tracks
+^^^^^^^^^
+
+The top routes signals up to M7, so the straps cost M7 tracks. A VSS and VDD
+pair over a partition blocks 1.4 um with the spacing that wires need beside a
+wide strap (0.072 um), which is 22 of the 169 tracks in every 10.8 um, or
+13%. Over the leg and the spine the two separate straps block about as many
+(23 tracks). Global route counts 1,726,341 M7 resources on the top placed
+with this grid and 1,724,663 on run 9, so the pairs cost no more than run 9's
+straps, and run 9's signals used 1.8% of them. M8 and M9 carry no signals.
+
+Results
+^^^^^^^
+
+The flow's own analysis now gives each partition the power of its own
+sign-off run (``set_pdnsim_inst_power``), feeds the grid at the sign-off's
+bump points, and stops when the power that it analyzes is below 200 mW. In
+run 9 it counted the top's own cells only (12.1 mW), which is why that drop
+map showed 6.7 mV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Analysis
+     - Power
+     - VDD
+     - VSS
+   * - Sign-off ir, run 9 (1.6 um every 21.6 um, 100 um bumps)
+     - 253.5 mW
+     - 81.2 mV, 11.6%
+     - 57.9 mV, 8.3%
+   * - Sign-off ir, this grid on a copy of routed run 9
+     - 253.5 mW
+     - 8.69 mV, 1.24% (u_tile3)
+     - 8.75 mV, 1.25% (u_tile1)
+   * - ``make power-drop``, this grid, placed top (run 9's views)
+     - 254.0 mW
+     - 7.89 mV, 1.13%
+     - 7.97 mV, 1.14%
+
+The sign-off's drop check needs extracted wiring for its power, so it ran on
+a copy of routed run 9 whose grid pdngen rebuilt with this script. That grid
+has the same wires and vias on every layer as the top placed again from the
+floorplan with this grid, and the same bump points (``make power-bumps-check``
+passes on both). Run 9's M7 signal wires cross the new straps over the
+partitions in that copy, so it serves the drop check only. The flow's
+analysis draws the top's own cells at the slow corner with placement
+parasitics (10.3 mW), and its figures lie within 0.8 mV of the sign-off's.
+In the sign-off the worst points are the middles of u_tile3 (VDD) and
+u_tile1 (VSS), both on the center line.
+
+Not yet run on this grid: detailed routing, and the sign-off's drc and lvs.
+The V6 and V8 cut pitches are those that passed on run 9, and the M8 and M9
+straps keep the deck's 1.0 um spacing beside wide metal.
 
 Sizes and margins
 -----------------

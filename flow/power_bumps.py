@@ -66,18 +66,24 @@ def overlap(a, b):
 
 
 # BUMP ARRAY
-# The array is centered on the die, and a site is kept where its whole pad lies over the L.
-def bump_sites(die, blocked, pitch, diameter):
+# The array runs through the origin site (VDD), or is centered on the die without one, and a site is
+# kept where its whole pad lies on the die and over the L.
+def bump_sites(die, blocked, pitch, diameter, origin):
     radius = diameter / 2
-    columns = int((die[2] - die[0] - diameter) // pitch) + 1
-    rows = int((die[3] - die[1] - diameter) // pitch) + 1
-    x0 = (die[0] + die[2]) / 2 - (columns - 1) * pitch / 2
-    y0 = (die[1] + die[3]) / 2 - (rows - 1) * pitch / 2
+    if origin is None:
+        columns = int((die[2] - die[0] - diameter) // pitch) + 1
+        rows = int((die[3] - die[1] - diameter) // pitch) + 1
+        origin = ((die[0] + die[2]) / 2 - (columns - 1) * pitch / 2,
+                  (die[1] + die[3]) / 2 - (rows - 1) * pitch / 2)
+    first_column = math.ceil((die[0] + radius - origin[0]) / pitch - 1e-9)
+    last_column = math.floor((die[2] - radius - origin[0]) / pitch + 1e-9)
+    first_row = math.ceil((die[1] + radius - origin[1]) / pitch - 1e-9)
+    last_row = math.floor((die[3] - radius - origin[1]) / pitch + 1e-9)
     sites = []
-    for row in range(rows):
-        for column in range(columns):
-            x = x0 + column * pitch
-            y = y0 + row * pitch
+    for row in range(first_row, last_row + 1):
+        for column in range(first_column, last_column + 1):
+            x = origin[0] + column * pitch
+            y = origin[1] + row * pitch
             pad = [x - radius, y - radius, x + radius, y + radius]
             if any(overlap(pad, box) for box in blocked):
                 continue
@@ -103,9 +109,9 @@ def feed_points(site, lines, radius):
     return points
 
 
-def sources(block, pitch, diameter):
+def sources(block, pitch, diameter, origin):
     die = box_um(block, block.getDieArea())
-    sites = bump_sites(die, keepouts(block), pitch, diameter)
+    sites = bump_sites(die, keepouts(block), pitch, diameter, origin)
     feeds = {}
     for net_name in SUPPLIES:
         lines = straps(block, net_name)
@@ -154,6 +160,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="technology first; with --def")
     parser.add_argument("--pitch", type=float, required=True, help="bump pitch in um")
     parser.add_argument("--diameter", type=float, required=True, help="bump pad diameter in um")
+    parser.add_argument("--origin", type=float, nargs=2, metavar=("X", "Y"),
+                        help="center of one VDD site in um; default: the array centered on the die")
     parser.add_argument("--out", help="file for the sources, else standard output")
     parser.add_argument("--check", help="a configuration whose sources must equal the array's")
     args = parser.parse_args()
@@ -162,7 +170,7 @@ def main():
 
     try:
         block = read_block(args)
-        sites, feeds = sources(block, args.pitch, args.diameter)
+        sites, feeds = sources(block, args.pitch, args.diameter, args.origin)
     except RuntimeError as error:
         print(f"FAIL  bump array: {error}")
         return 1
