@@ -6,12 +6,12 @@ BUMP_DIAMETER = 30
 
 # One VDD site on the die's vertical axis, which puts a column within 1.4 um of each partition's center
 # line, and 15.2 um above the notch, so that the band's lowest row of pads just clears it.
-BUMP_ORIGIN = 232.632 364.6
+BUMP_ABOVE_NOTCH = 15.2
 
 POWER_TOP_ODB     ?= $(BUILD)/mimo_detector/results/6_final.odb
 
 POWER_BUMPS = openroad -python -no_init -exit flow/power_bumps.py --diameter $(BUMP_DIAMETER) \
-	--origin $(BUMP_ORIGIN)
+	--above-notch $(BUMP_ABOVE_NOTCH)
 
 .PHONY: power-bumps power-bumps-check power-drop power-drop-check
 

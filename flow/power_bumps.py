@@ -109,8 +109,13 @@ def feed_points(site, lines, radius):
     return points
 
 
-def sources(block, pitch, diameter, origin):
+def sources(block, pitch, diameter, origin, above_notch):
     die = box_um(block, block.getDieArea())
+    if above_notch is not None:
+        notch = keepouts(block)
+        if not notch:
+            raise RuntimeError(f"no {BUMP_LAYER} keep-out marks the notch")
+        origin = ((die[0] + die[2]) / 2, max(box[3] for box in notch) + above_notch)
     sites = bump_sites(die, keepouts(block), pitch, diameter, origin)
     feeds = {}
     for net_name in SUPPLIES:
@@ -162,15 +167,19 @@ def main():
     parser.add_argument("--diameter", type=float, required=True, help="bump pad diameter in um")
     parser.add_argument("--origin", type=float, nargs=2, metavar=("X", "Y"),
                         help="center of one VDD site in um; default: the array centered on the die")
+    parser.add_argument("--above-notch", type=float, metavar="D",
+                        help="one VDD site on the die's vertical axis, D um above the notch's top edge")
     parser.add_argument("--out", help="file for the sources, else standard output")
     parser.add_argument("--check", help="a configuration whose sources must equal the array's")
     args = parser.parse_args()
     if bool(args.odb) == bool(args.deffile):
         parser.error("give one of --odb and --def")
+    if args.origin and args.above_notch is not None:
+        parser.error("give at most one of --origin and --above-notch")
 
     try:
         block = read_block(args)
-        sites, feeds = sources(block, args.pitch, args.diameter, args.origin)
+        sites, feeds = sources(block, args.pitch, args.diameter, args.origin, args.above_notch)
     except RuntimeError as error:
         print(f"FAIL  bump array: {error}")
         return 1
