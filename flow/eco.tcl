@@ -2,6 +2,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # A later round starts from the routed result of the round before it.
 set input $::env(ECO_INPUT)
 load_design $input.odb $input.sdc
+
+# Every step of the flow bars DONT_USE_CELLS in its own session, and so must this one. Left free, the
+# top's round put the delay cell HB1xp67 on its longest spine wire as a slew buffer (714 ps slew).
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -30,6 +34,22 @@ proc placement_state {block} {
 remove_fillers
 set locked {}
 set before [placement_state $block]
+
+# ROUTED WIRES SET ASIDE
+# With incremental global routing on, the repair strips the wire of every net
+# that a trial move touches, even where it undoes the move. Every routed wire
+# is therefore detached first, and given back to each net that the round
+# leaves unchanged, so that the router sees exactly the changed nets.
+set detached {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} { continue }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $wire detach
+    dict set detached [$net getName] $wire
+  }
+}
+puts "ECO: [dict size $detached] routed wires set aside"
 global_route -start_incremental
 
 # SCAN OUTPUT BUFFERS
@@ -92,15 +112,42 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set dirty [$net getName] $net }
   }
 }
-set destroyed 0
-dict for {name net} $dirty {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
+
+# Untouched nets keep their old wires. The router's search and repair takes
+# every old wire end that lies on a pin as a connection to it, and stops with
+# DRT-1231 when a worker's box holds such an end but none of the pin's access
+# points. That happens where an end sits on a gcell line and the access points
+# lie on the other side: in the top's run 9, on a merge flop's SE strip.
+# ECO_REROUTE = all routes every signal net again from its kept guides, for a
+# level whose changes are spread over a dense region.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "touched"}]
+if {$reroute eq "all"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} { dict set dirty [$net getName] $net }
+  }
+} elseif {$reroute ne "touched"} {
+  utl::error FLW 980 "ECO_REROUTE is $reroute, not touched or all"
+}
+set removed 0
+set restored 0
+dict for {name wire} $detached {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $dirty $name] || [$net getWire] ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr destroyed
+    incr removed
+  } else {
+    $wire attach $net
+    incr restored
   }
 }
-puts "ECO: [dict size $dirty] nets touched, $destroyed wires removed"
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    incr unrouted
+    if {![dict exists $dirty [$net getName]]} { error "ECO: [$net getName] lost its wire but was not changed" }
+  }
+}
+puts "ECO: [dict size $dirty] nets changed, $removed wires removed, $restored restored, $unrouted nets to route"
 global_route -end_incremental
 
 # DETAILED ROUTE, FILL AND SUPPLIES
