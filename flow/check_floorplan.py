@@ -20,6 +20,9 @@ PARTITION = "det_tile"
 TILES = {"u_tile0": ("near", "R0"), "u_tile1": ("near", "MY"),
          "u_tile2": ("far", "R0"), "u_tile3": ("far", "MY")}
 LLR_PORTS = re.compile(r"^llr_")
+PAIR_REGISTERS = re.compile(r"^u_spine\.g_pair\[\d\]\.(tone|fac|llr)_\w+_stage(\[\d+\])?\$")
+PAIR_TOLERANCE = 20.0              # um between a pair register, or a gate that serves it alone, and its pins
+BROADCAST_LOADS = 8                # a pin behind more loads counts only for a register with no other pin
 
 
 class Report:
@@ -330,6 +333,145 @@ def check_top(report, block, settings):
         print(f"      misplaced: {' '.join(sorted(misplaced)[:8])}")
 
 
+# PAIR REGISTERS
+# The same tracing as the flow's spine guide: buffers and inverters are passed through, and at most two
+# other gates. The D side follows drivers only, so the top's reset adds no pin of another pair.
+def is_register(inst):
+    return re.match(r"^(SDF|DFF|DLL|ICG)", inst.getMaster().getName()) is not None
+
+
+def is_buffer(inst):
+    return re.match(r"^(BUF|HB|INV|CKINV)", inst.getMaster().getName()) is not None
+
+
+def driver_of(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def output_net(inst):
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal():
+            return iterm.getNet()
+    return None
+
+
+def net_loads(net):
+    count, nets = 0, [net]
+    while nets and count <= 50:
+        for load in nets.pop().getITerms():
+            if not load.isInputSignal():
+                continue
+            cell = load.getInst()
+            following = None if cell.getMaster().isBlock() or not is_buffer(cell) else output_net(cell)
+            if following is not None:
+                nets.append(following)
+            else:
+                count += 1
+    return count
+
+
+class ServedPins:
+    def __init__(self, register):
+        self.register = register
+        self.pins, self.wide, self.private = [], [], []
+        self.seen = {register.getName()}
+
+    def back(self, iterm, gates, wide):
+        net = iterm.getNet()
+        if net is None or net.getBTerms():
+            return False
+        driver = driver_of(net)
+        if driver is None:
+            return False
+        cell = driver.getInst()
+        if not wide and not is_buffer(cell):
+            wide = net_loads(net) > BROADCAST_LOADS
+        if cell.getMaster().isBlock():
+            (self.wide if wide else self.pins).append(driver.getAvgXY()[2])
+            return True
+        if is_register(cell) or cell.getName() in self.seen:
+            return False
+        self.seen.add(cell.getName())
+        if not is_buffer(cell):
+            if gates == 2:
+                return False
+            gates += 1
+        owned = {self.register.getName()} | {other.getName() for other in self.private}
+        own = all(load.getInst().getName() in owned for load in net.getITerms() if load.isInputSignal())
+        if own:
+            self.private.append(cell)
+        found = False
+        for load in cell.getITerms():
+            if load.isInputSignal() and self.back(load, gates, wide):
+                found = True
+        if not found and own:
+            self.private.remove(cell)
+        return found
+
+    def forward(self, net, gates):
+        if net is None or net.getBTerms():
+            return False
+        found = False
+        for load in net.getITerms():
+            if not load.isInputSignal():
+                continue
+            cell = load.getInst()
+            if cell.getMaster().isBlock():
+                self.pins.append(load.getAvgXY()[2])
+                found = True
+                continue
+            if is_register(cell) or cell.getName() in self.seen:
+                continue
+            self.seen.add(cell.getName())
+            following = gates
+            if not is_buffer(cell):
+                if gates == 2:
+                    continue
+                following += 1
+            owned = {self.register.getName()} | {other.getName() for other in self.private}
+            drivers = [driver_of(i.getNet()) for i in cell.getITerms() if i.isInputSignal() and i.getNet()]
+            own = all(d is not None and d.getInst().getName() in owned for d in drivers)
+            if own:
+                self.private.append(cell)
+            if self.forward(output_net(cell), following):
+                found = True
+            elif own:
+                self.private.remove(cell)
+        return found
+
+    def trace(self):
+        self.back(self.register.findITerm("D"), 0, False)
+        self.forward(self.register.findITerm("QN").getNet(), 0)
+        return self.pins or self.wide
+
+
+def check_pair_registers(report, block):
+    registers = [inst for inst in block.getInsts() if PAIR_REGISTERS.match(inst.getName().replace("\\", ""))]
+    far, unserved, worst = [], [], (0.0, "")
+    for register in registers:
+        served = ServedPins(register)
+        heights = served.trace()
+        name = register.getName().replace("\\", "")
+        if not heights:
+            unserved.append(name)
+            continue
+        level = um(block, sum(heights) / len(heights))
+        reach = max(abs(um(block, (cell.getBBox().yMin() + cell.getBBox().yMax()) / 2) - level)
+                    for cell in [register] + served.private)
+        worst = max(worst, (reach, name))
+        if reach > PAIR_TOLERANCE:
+            far.append(f"{name} {reach:.1f} um")
+    report.item("pair registers", f"{len(registers) - len(far) - len(unserved)} of {len(registers)} within "
+                f"{PAIR_TOLERANCE:g} um of their partition pins with the gates that serve them alone, "
+                f"worst {worst[0]:.1f} um ({worst[1]})"
+                + (f", not {', '.join(far[:3])}" if far else "")
+                + (f", no partition pin found for {', '.join(unserved[:3])}" if unserved else ""),
+                registers and not far and not unserved)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed database and the flow's settings "
                                      "to the floorplan and scan targets.")
@@ -340,6 +482,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="technology first; with --def")
     parser.add_argument("--stage", choices=("placed", "final"), default="placed",
                         help="final leaves the layer items to sign-off's routing check")
+    parser.add_argument("--pair-registers", action="store_true",
+                        help="top: hold every pair register of the spine to the partition pins that it serves")
     args = parser.parse_args()
     if bool(args.odb) == bool(args.deffile):
         parser.error("give either --odb or --def")
@@ -353,6 +497,8 @@ def main():
             check_partition(report, block, settings)
         else:
             check_top(report, block, settings)
+            if args.pair_registers:
+                check_pair_registers(report, block)
         if args.stage == "placed":
             check_layers(report, block, args.level, settings)
         check_scan(report, block)

@@ -57,6 +57,8 @@ export PRE_GLOBAL_PLACE_TCL   = flow/mimo_detector/place_ports.tcl
 export POST_GLOBAL_PLACE_TCL  = flow/mimo_detector/place.tcl
 export POST_DETAIL_PLACE_TCL  = flow/mimo_detector/place_repair.tcl
 export SETUP_SLACK_MARGIN     = 0
+# Slew is repaired to 80% of the limit here and at global route (see place_repair.tcl).
+export SLEW_MARGIN            = 20
 
 # CLOCK TREE
 # LVT buffers on M5 and above, as in the partition. Timing is repaired in cts_post.tcl, once the SDC has
@@ -76,8 +78,15 @@ export PRE_GLOBAL_ROUTE_TCL  = flow/mimo_detector/grt_pre.tcl
 export SKIP_REPORT_METRICS   = 1
 
 # FINAL REPORT AND GDS
-# The platform gives M8 and M9 no resistance, and the drop analysis stops without it.
+# The platform gives M8 and M9 no resistance, and the drop analysis stops without it. The analysis runs
+# at the typical supply of the sign-off's power corner, with each partition's power from its own run
+# and the sign-off's bump feed points, and stops if its power is below IR_POWER_FLOOR_MW.
 export PRE_FINAL_REPORT_TCL  = flow/mimo_detector/final_rc.tcl
+export PWR_NETS_VOLTAGES     = VDD 0.70
+export IR_DROP_LAYER         = M6
+export DET_TILE_POWER_RECORD = runs/signoff.csv
+export IR_SOURCES_CONFIG     = signoff/mimo_detector.toml
+export IR_POWER_FLOOR_MW     = 200
 export POST_FINAL_REPORT_TCL = flow/mimo_detector/clock_report.tcl
 
 # The partition's GDS is merged once it exists. Until then its cell stays empty in the top's GDS, which

@@ -11,7 +11,10 @@ estimate_parasitics -placement
 # A partition's registers are clocked at its clk pin plus the tree path of its timing view, taken midway
 # between the view's min_clock_tree_path and max_clock_tree_path. Each tap is delayed by buffers until
 # its registers, or its partitions' registers, reach the latest of them at the slow corner. One target
-# for all keeps the spine beside each pair level with that pair, and the leg level with both.
+# for all keeps the spine beside each pair level with that pair, and the leg level with both. Arrivals
+# are taken midway between early and late, as the port budgets and the sign-off take them: run 9 set
+# the top's late arrivals against the partitions' midway ones, and its registers came out 46 ps ahead of
+# the partitions' at SS in flat timing (614 against 660 ps).
 set view [open $::env(DET_TILE_SLOW)]
 set text [read $view]
 close $view
@@ -45,13 +48,17 @@ proc tap_sinks {net} {
   return $sinks
 }
 
-# Mean late arrival at the registers behind a tap, the partitions' registers included.
+# Mean arrival at the slow corner, midway between early and late, at the registers behind a tap, the
+# partitions' registers included.
 proc tap_arrival {net} {
+  # The path iterators that give early and late arrivals need an up-to-date search.
+  sta::worst_slack_cmd max
   set total 0.0
   set count 0
   foreach iterm [tap_sinks $net] {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set arrival [get_property $pin arrival_max_rise]
+    set midway [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set arrival [sta::time_sta_ui [dict get $midway clk slow]]
     if {[[[$iterm getInst] getMaster] getName] eq "det_tile"} {
       set arrival [expr {$arrival + $::tile_latency}]
     }

@@ -7,10 +7,13 @@ source flow/mimo_detector/setup.tcl
 # wires between registers and the half cycle after each latch short. The entry register's SI takes
 # scan_in too, so that it passes the chain's bit in both modes.
 #
-# The segment first takes the spine's flops from north to south, dealt to the chains in turn, and then
-# one band of the leg per chain from north to south, each crossed from east to west in columns. The
-# scan_out pins sit together on the leg's west edge. SDFH has only QN, so every chain inverts at each
-# flop.
+# The segment first takes the spine's flops from north to south, dealt to the chains in turn, then whole
+# clock-gated groups of the leg (the merge's entries), and last one band of the leg's ungated flops per
+# chain from north to south, each crossed from east to west in columns. Only a link between two clock
+# domains (a gate, or a tap of cts_pre.tcl) needs hold buffers: its clocks part near the root, and the
+# timing derates apply to both branches. Run 9 dealt the leg by bands alone, and 2,429 of its 4,192
+# links crossed domains, with 2,376 hold buffers at the tree against 1 on the others. The scan_out pins
+# sit together on the leg's west edge. SDFH has only QN, so every chain inverts at each flop.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains 8
@@ -43,6 +46,19 @@ proc serpentine {flops column} {
     set start [expr {$end + 1}]
   }
   return $ordered
+}
+
+# The clock domain of a flop: the clock gate that drives its clock pin, or else the tap that
+# cts_pre.tcl gives its place.
+proc clock_domain {flop} {
+  set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match "ICG*" [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  lassign [inst_xy $flop] x y
+  if {$y >= [um_to_dbu $::far_bottom]} { return far }
+  if {$y >= [um_to_dbu $::band_bottom]} { return near }
+  return [expr {$x < [um_to_dbu [expr {$::margin_x + 40.0}]] ? "west" : "leg"}]
 }
 
 # An instance of the RTL found by its name without escapes, which must match exactly one.
@@ -134,18 +150,41 @@ foreach flop $spine {
   incr index
 }
 
-# Leg bands are sized so that every chain holds the same number of the top's flops, give or take one.
-# The northern band goes to scan_out[7], whose pin is the highest.
+# Gated groups, largest first, each to the chain that holds the fewest flops so far
+set gated [dict create]
+set ungated {}
+foreach flop $leg {
+  set domain [clock_domain $flop]
+  if {$domain in {west leg}} {
+    lappend ungated $flop
+  } else {
+    dict lappend gated $domain $flop
+  }
+}
+set groups [lsort -integer -decreasing -index 1 [lmap {domain flops} $gated {list $domain [llength $flops]}]]
+foreach group $groups {
+  set domain [lindex $group 0]
+  set chain 0
+  for {set other 1} {$other < $chains} {incr other} {
+    if {[llength [dict get $segments $other]] < [llength [dict get $segments $chain]]} { set chain $other }
+  }
+  dict set segments $chain [concat [dict get $segments $chain] [serpentine [dict get $gated $domain] $column]]
+}
+
+# Bands of the ungated flops are sized so that every chain holds the same number of the top's flops,
+# give or take one. The northern band goes to scan_out[7], whose pin is the highest. The west tap's port
+# registers come last in each band, since the columns run from east to west.
 set first 0
 for {set band 0} {$band < $chains} {incr band} {
   set chain [expr {$chains - 1 - $band}]
   set share [expr {$count / $chains + ($chain < $count % $chains ? 1 : 0)}]
   set size [expr {$share - [llength [dict get $segments $chain]]}]
-  set flops [lrange $leg $first [expr {$first + $size - 1}]]
+  if {$size < 1} { utl::error FLW 956 "Chain $chain is full before its band of the leg" }
+  set flops [lrange $ungated $first [expr {$first + $size - 1}]]
   dict set segments $chain [concat [dict get $segments $chain] [serpentine $flops $column]]
   incr first $size
 }
-if {$first != [llength $leg]} { utl::error FLW 952 "Leg bands took $first of [llength $leg] flops" }
+if {$first != [llength $ungated]} { utl::error FLW 952 "Leg bands took $first of [llength $ungated] flops" }
 
 # STITCHING
 set lockups 0
@@ -211,8 +250,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [llength $segment] {*}[lmap value [concat [inst_xy [lindex $segment 0]] [inst_xy [lindex $segment end]]] \
     {expr {double($value) / $dbu}}]]
 }
-puts "Scan stitch: $count flops of the top in $chains chains ([llength $spine] in the spine),\
-  [llength $entries] entry registers and $lockups lockup latches placed, $::stripped old buffers removed"
+puts "Scan stitch: $count flops of the top in $chains chains ([llength $spine] in the spine,\
+  [dict size $gated] gated groups), [llength $entries] entry registers and $lockups lockup latches placed,\
+  $::stripped old buffers removed"
 
 # CHAIN CHECK
 # Every SI must now hang on another flop's QN or on a lockup latch, and each entry register's on its D.

@@ -52,14 +52,16 @@ mimo_detector-gds: mimo_detector-views
 	$(MAKE) --no-print-directory mimo_detector-check-gds
 
 # ECO ON THE ROUTED TOP
-# The same script as the partition's rounds, from the router's result kept as 6_1_fill_pre_eco.
+# The same script as the partition's rounds, from the router's result kept as 6_1_fill_pre_eco. Its
+# repairs are spread through the merge, so every net is routed again from its guides (see flow/eco.tcl).
 mimo_detector-eco: mimo_detector-views
 	test -e $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_eco.odb || { \
 	  cp $(MIMO_DETECTOR_RESULTS)/6_1_fill.odb $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_eco.odb && \
 	  cp $(MIMO_DETECTOR_RESULTS)/6_1_fill.sdc $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_eco.sdc && \
 	  cp $(MIMO_DETECTOR_RESULTS)/6_final.spef $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_eco.spef; }
 	$(MIMO_DETECTOR_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_INPUT=6_1_fill_pre_eco ECO_SPEF=6_1_fill_pre_eco.spef ECO_SETUP_MARGIN=5 ECO_SDC=constraints/mimo_detector.sdc
+	  ECO_INPUT=6_1_fill_pre_eco ECO_SPEF=6_1_fill_pre_eco.spef ECO_SETUP_MARGIN=5 ECO_SDC=constraints/mimo_detector.sdc \
+	  ECO_REROUTE=all
 	! grep -n "^\[ERROR" $(MIMO_DETECTOR_BUILD)/logs/6_0_eco.log
 	test $(MIMO_DETECTOR_RESULTS)/6_1_fill.odb -nt $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_eco.odb
 	$(MIMO_DETECTOR_ORFS) do-6_report do-gds
@@ -98,7 +100,7 @@ FLOORPLAN_CHECK = openroad -python -no_init -exit flow/check_floorplan.py
 
 mimo_detector-check-floorplan:
 	$(FLOORPLAN_CHECK) --level top --settings flow/mimo_detector/config.mk \
-	  --odb $(MIMO_DETECTOR_RESULTS)/3_place.odb
+	  --odb $(MIMO_DETECTOR_RESULTS)/3_place.odb --pair-registers
 
 check-floorplan: mimo_detector-check-floorplan
 	$(FLOORPLAN_CHECK) --level partition --settings flow/det_tile/config.mk \
@@ -110,12 +112,17 @@ check-floorplan-bad:
 	$(FLOORPLAN_CHECK) --level top --settings tests/cases/floorplan_bad_top.mk \
 	  --def tests/cases/floorplan_bad_top.def --lef $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
 	  --lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef --lef tests/cases/floorplan_bad_tile.lef \
-	  > $(MIMO_DETECTOR_BUILD)/floorplan_bad_top.log 2>&1; test $$? -eq 1
+	  --pair-registers > $(MIMO_DETECTOR_BUILD)/floorplan_bad_top.log 2>&1; test $$? -eq 1
 	@for item in "partition u_tile1" "plain channel:" "plain channels empty" "notch routing blockages" \
-	    "LLR pins" "routing layer setting" "signal wires" "supply wires" "scan ports"; do \
+	    "LLR pins" "routing layer setting" "signal wires" "supply wires" "scan ports" "pair registers"; do \
 	  grep -q "^FAIL  $$item" $(MIMO_DETECTOR_BUILD)/floorplan_bad_top.log || \
 	    { echo "bad top case: '$$item' did not fail"; exit 1; }; \
 	done
+	@for register in "llr_valid_stage\[1\]" "fac_data_stage\[28\]"; do \
+	  grep "^FAIL  pair registers" $(MIMO_DETECTOR_BUILD)/floorplan_bad_top.log | grep -q "$$register[^,]* um" || \
+	    { echo "bad top case: pair register $$register not reported"; exit 1; }; \
+	done
+	grep -q "^FAIL  pair registers: 1 of 3 within" $(MIMO_DETECTOR_BUILD)/floorplan_bad_top.log
 	$(FLOORPLAN_CHECK) --level partition --settings tests/cases/floorplan_bad_partition.mk \
 	  --def tests/cases/floorplan_bad_partition.def --lef $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
 	  --lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef --lef $(ASAP7_LEF)/fakeram_256x128.lef \
