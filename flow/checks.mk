@@ -37,7 +37,7 @@ own-checks:
 	$(FLOORPLAN_CHECK) --stage final --level partition --settings flow/det_tile/config.mk \
 	  --odb $(OWN_PARTITION_ODB) > $(OWN_FINAL)/floorplan_det_tile.log 2>&1; \
 	  $(OWN_STATUS) $(OWN_FINAL)/floorplan_det_tile.log
-	$(FLOORPLAN_CHECK) --stage final --level top --settings flow/mimo_detector/config.mk \
+	$(FLOORPLAN_CHECK) --stage final --level top --pair-registers --settings flow/mimo_detector/config.mk \
 	  --odb $(OWN_TOP_ODB) > $(OWN_FINAL)/floorplan_mimo_detector.log 2>&1; \
 	  $(OWN_STATUS) $(OWN_FINAL)/floorplan_mimo_detector.log
 	for form in $(XCHECK_FORMS); do \
