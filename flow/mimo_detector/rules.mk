@@ -18,7 +18,7 @@ MIMO_DETECTOR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(MIMO_DETECTOR_DONT_USE)"
 
 .PHONY: mimo_detector-views mimo_detector-synth mimo_detector-floorplan mimo_detector-place mimo_detector-run \
-	mimo_detector-cts mimo_detector-route mimo_detector-gds mimo_detector-eco mimo_detector-gds-merge mimo_detector-check-gds \
+	mimo_detector-cts mimo_detector-grt mimo_detector-route mimo_detector-gds mimo_detector-eco mimo_detector-gds-merge mimo_detector-check-gds \
 	mimo_detector-image mimo_detector-early mimo_detector-check-floorplan check-floorplan check-floorplan-bad
 
 # The partition's views must exist before the top can start.
@@ -42,6 +42,9 @@ mimo_detector-place: mimo_detector-views
 # Each takes the database of the stage before as it stands.
 mimo_detector-cts: mimo_detector-views
 	$(MIMO_DETECTOR_ORFS) cts
+
+mimo_detector-grt: mimo_detector-views
+	$(MIMO_DETECTOR_ORFS) grt
 
 mimo_detector-route: mimo_detector-views
 	$(MIMO_DETECTOR_ORFS) route
