@@ -18,18 +18,7 @@ if {$corner ni {SS FF} || $mode ni {func shift} || $clocks ni {propagated ideal}
 # LIBRARIES OF ONE CORNER
 # The kit's output pins with a timing group (STA-1212) are silenced, as the platform does.
 suppress_msg 1212
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach flavour {RVT LVT SLVT} {
-  foreach file [list \
-    AO_${flavour}_${corner}_nldm_211120.lib.gz \
-    INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
-    OA_${flavour}_${corner}_nldm_211120.lib.gz \
-    SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz \
-    SEQ_${flavour}_${corner}_nldm_220123.lib] {
-    read_liberty $lib_dir/asap7sc7p5t_$file
-  }
-}
-read_liberty $lib_dir/fakeram_256x128.lib
+source flow/corner_libs.tcl
 
 # The top's constraints are in ps and fF. The kit's cells set those units, the SRAM's view is in ns and pF.
 set_cmd_units -time ps -capacitance fF
