@@ -121,7 +121,8 @@ foreach inst [$block getInsts] {
 # ECO_REROUTE = all routes every signal net again from its kept guides, for a
 # level whose changes are spread over a dense region.
 set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "touched"}]
-if {$reroute eq "all"} {
+set changed [dict size $dirty]
+if {$reroute eq "all" && $changed > 0} {
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} { dict set dirty [$net getName] $net }
   }
@@ -147,11 +148,14 @@ foreach net [$block getNets] {
     if {![dict exists $dirty [$net getName]]} { error "ECO: [$net getName] lost its wire but was not changed" }
   }
 }
-puts "ECO: [dict size $dirty] nets changed, $removed wires removed, $restored restored, $unrouted nets to route"
+puts "ECO: $changed nets changed, $removed wires removed, $restored restored, $unrouted nets to route"
 global_route -end_incremental
 
 # DETAILED ROUTE, FILL AND SUPPLIES
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# A round that changed nothing keeps every wire and needs no route.
+if {$unrouted > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
