@@ -13,8 +13,7 @@ source constraints/det_tile_ports.sdc
 # hold checks stay.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
-# Each scan_in pin drives only the scan input of its chain's first flop, whose
-# setup check the library conditions on SE, so it exists only in shift (10 ns),
-# where sign-off's shift mode times it. Its setup at 941 ps is not timed here,
+# scan_in feeds only the chains' first scan inputs, which the function never
+# reads (see det_tile_func.sdc). Its setup at 941 ps is left to the shift mode,
 # and its hold check stays, so that hold against the early arrival is repaired.
 set_false_path -setup -from [get_ports {scan_in[*]}]

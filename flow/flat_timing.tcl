@@ -158,7 +158,8 @@ $reader alias set_clock_uncertainty partition_uncertainty
 $reader alias create_clock partition_clock
 $reader alias get_ports concat
 $reader alias get_clocks concat
-foreach command {set_case_analysis set_driving_cell set_load set_timing_derate get_lib_cells all_inputs all_outputs} {
+foreach command {set_case_analysis set_driving_cell set_load set_timing_derate set_false_path get_lib_cells all_inputs
+    all_outputs} {
   $reader alias $command list
 }
 $reader eval {proc at_mean_arrival {clock} { list -clock $clock }}
