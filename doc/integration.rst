@@ -279,10 +279,9 @@ own insertion delay. ``write_timing_model`` puts that delay in the Liberty
 views as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
 ``clk``, written with ideal drivers and zero source latency, so they count
 from the pin (flow/det_tile/views.tcl). The figures below are from the
-previous routed partition, det_tile run 4 after its second ECO round, and
-are not those of the shared-multiplier partition.
+views of det_tile run 5 after its third ECO round.
 
-.. list-table:: Insertion delay of the previous routed partition (det_tile run 4, views det_tile_SS.lib, det_tile_TT.lib, det_tile_FF.lib)
+.. list-table:: Insertion delay of the partition (det_tile run 5, views det_tile_SS.lib, det_tile_TT.lib, det_tile_FF.lib)
    :header-rows: 1
 
    * - Corner
@@ -291,23 +290,23 @@ are not those of the shared-multiplier partition.
      - Midpoint
      - ``clk`` pin capacitance
    * - SS
-     - 242.1 ps
-     - 325.1 ps
-     - 283.6 ps
-     - 15.27 fF
+     - 244.9 ps
+     - 327.4 ps
+     - 286.1 ps
+     - 14.11 fF
    * - TT
-     - 186.3 ps
-     - 246.5 ps
-     - 216.4 ps
-     - 15.39 fF
+     - 187.1 ps
+     - 249.4 ps
+     - 218.2 ps
+     - 14.23 fF
    * - FF
-     - 153.9 ps
-     - 203.6 ps
-     - 178.7 ps
-     - 15.59 fF
+     - 153.5 ps
+     - 205.2 ps
+     - 179.4 ps
+     - 14.42 fF
 
 The registers are clocked on the rising edge, so the fall arcs (up to about
-17 ps later at SS) do not enter the balance. The same run's sign-off gives a mean
+21 ps later at SS) do not enter the balance. The same run's sign-off gives a mean
 arrival of 318 ps at SS with 67 ps of skew, timed with the SDC's driver on
 ``clk``.
 
@@ -322,7 +321,7 @@ and those behind clock gates.
 flow/mimo_detector/cts_post.tcl then balances the taps at SS:
 
 - A partition's registers are taken at its ``clk`` pin arrival plus the
-  midpoint of the SS view's two arcs (283.6 ps with the views above).
+  midpoint of the SS view's two arcs (286.1 ps with the views above).
 - The target is the latest mean arrival over the taps, the partitions'
   registers included.
 - Each tap gets ``BUFx4_ASAP7_75t_L`` delay buffers after its tap buffer

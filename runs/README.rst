@@ -117,3 +117,30 @@ and extracted parasitics. DRC is not counted before routing.
      - 0 (router), sign-off drc pass
      - 465.3 x 699.0 um die, 16,963 cells
      - mimo_detector_run5.rst
+   * - mimo_detector 10 (run 9's views, fixes of each miss)
+     - global route; ECO on run 9
+     - +4.2 (flow)
+     - 0
+     - see record
+     - 0
+     - not run
+     - 15,853 cells in the leg and spine rows
+     - mimo_detector_run10.rst
+   * - det_tile 5 (shared-multiplier LLR unit, RTL of c9dfabc)
+     - GDS, two ECO rounds, full sign-off
+     - -9.3
+     - -25.9
+     - +10.0
+     - 0
+     - 0 (router), sign-off drc pass
+     - 203.9 x 157.4 um die, 83,120 cells
+     - det_tile_run5.rst
+   * - mimo_detector 11 (views of det_tile 5)
+     - GDS, ECO
+     - +16.0 (flow)
+     - 0
+     - +10.2 (flow)
+     - 0
+     - 0 (router)
+     - 436.8 x 655.8 um die
+     - mimo_detector_run11.rst

@@ -1,20 +1,20 @@
 name,figure,value
-det_tile,bench_latency_cycles,38
-det_tile,bench_symbol_end_ns,14807.1
+det_tile,bench_latency_cycles,42
+det_tile,bench_symbol_end_ns,14810.9
 det_tile,bench_symbol_start_ns,3708.01
 det_tile,bench_tone_rate_mtps,354.23
-det_tile,cell_area_um2,15547.8
-det_tile,core_area_um2,35938.5
-det_tile,die_area_um2,36696.7
-det_tile,excepted_endpoints,0
-det_tile,exceptions,2
-det_tile,hold_slack_ns,0.009846
+det_tile,cell_area_um2,12922
+det_tile,core_area_um2,31387.8
+det_tile,die_area_um2,32096.5
+det_tile,excepted_endpoints,8
+det_tile,exceptions,3
+det_tile,hold_slack_ns,0.010032
 det_tile,period_ns,0.941
-det_tile,power_mw,61.2704
-det_tile,setup_slack_ns,0.008602
-det_tile,synth_cells,107948
-det_tile,timed_endpoints,34902
-det_tile,wire_length_um,637970
+det_tile,power_mw,61.0268
+det_tile,setup_slack_ns,-0.009303
+det_tile,synth_cells,90082
+det_tile,timed_endpoints,33298
+det_tile,wire_length_um,559788
 mimo_detector,bench_latency_cycles,38
 mimo_detector,bench_symbol_end_ns,14807.1
 mimo_detector,bench_symbol_start_ns,3708.01

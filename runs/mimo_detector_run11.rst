@@ -1,0 +1,56 @@
+Top run 11: the new partition with run 10's fixes, routed with its ECO
+======================================================================
+
+Run 11 assembles four copies of partition run 5 (views after its first ECO
+round for placement and routing; the final views, after its second round,
+for the GDS merge and the sign-off) with every fix of run 10 and the new
+power grid, from synthesis to GDS and the top's ECO. Flow of commits 6ae6925
+(placement to routing) and bfd7a60 (ECO), 6 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - Synthesis, floorplan, placement
+     - 7 min
+     - 9,828 cells at synthesis; die 436.752 x 655.830 um, notch 23.1%;
+       pair registers 740 of 740 within 20 um, worst 0.9 um; placed setup
+       +6.6 ps, hold -10.2 ps before the tree
+   * - Bumps
+     -
+     - 27 VDD and 28 VSS bumps, 420 and 435 feed points
+       (``make power-bumps``, ``power-bumps-check`` passes)
+   * - Clock tree and repair
+     - 1 min
+     - taps balanced to 638.7 to 660.3 ps against the partitions' 649.2 ps;
+       setup met, hold +9.9 ps, 559 hold buffers (run 9: about 2,900)
+   * - Global route and repair
+     - 3 min
+     - 0 overflow (M2 5.6%, M3 7.0%); setup +2.4 ps; 35 slew and 5 hold
+       buffers
+   * - Detailed route
+     - 56 min
+     - 0 violations, peak 13.3 GB
+   * - ECO (flow extraction)
+     - 60 min
+     - before: setup 0.0 ps, hold +4.4 ps; 15 nets changed, every signal net
+       routed again, 0 violations; after: setup +16.0 ps, hold +10.2 ps
+   * - Final report
+     -
+     - the flow's drop analysis with the partitions' power: 8.8 mV, 1.25%
+
+The flow's drop map below counts the four partitions' current at their M6
+pins; the worst points lie along their vertical center lines.
+
+.. image:: mimo_detector_routed_ir_drop.png
+
+.. image:: mimo_detector_routed_routing.png
+
+.. image:: mimo_detector_routed_worst_path.png
+
+.. image:: mimo_detector_routed_congestion.png
+
+Not complete at this record: the top's full sign-off, flat timing against the
+revised budgets, the scan simulations and ``make handoff`` on this database.
