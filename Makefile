@@ -36,7 +36,7 @@ include tests/coverage.mk
 # Both levels from their sources to GDS, the partition's views for the top,
 # then the sign-off at both levels and the project's own checks. Every step
 # runs, and the target fails at the end if any of them failed.
-SIGNOFF_STEPS = det_tile-place det_tile-gds det_tile-eco det_tile-eco2 det_tile-views mimo_detector-place mimo_detector-gds mimo_detector-eco
+SIGNOFF_STEPS = det_tile-place det_tile-gds det_tile-eco det_tile-eco2 det_tile-eco-vt det_tile-views mimo_detector-place mimo_detector-gds mimo_detector-eco
 SIGNOFF_CHECKS = own-checks scan-sim-det_tile scan-sim-mimo_detector flat-timing
 
 signoff:

@@ -40,7 +40,7 @@ DET_TILE_LEFS = $(DET_TILE_LEF)/asap7_tech_1x_201209.lef \
 
 .PHONY: det_tile-synth det_tile-floorplan det_tile-place det_tile-congestion \
 	det_tile-abstract det_tile-images det_tile-early det_tile-ci det_tile-checks \
-	det_tile-cts det_tile-grt det_tile-route det_tile-gds det_tile-eco det_tile-eco2 det_tile-views
+	det_tile-cts det_tile-grt det_tile-route det_tile-gds det_tile-eco det_tile-eco2 det_tile-eco-vt det_tile-views
 
 # SYNTHESIS
 det_tile-synth:
@@ -70,7 +70,7 @@ det_tile-route:
 	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) route
 
 det_tile-gds:
-	rm -f $(DET_TILE_RESULTS)/*_pre_eco.* $(DET_TILE_RESULTS)/*_eco1.*
+	rm -f $(DET_TILE_RESULTS)/*_pre_eco.* $(DET_TILE_RESULTS)/*_eco1.* $(DET_TILE_RESULTS)/*_eco2.*
 	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) finish
 
 # ECO ON THE ROUTED PARTITION
@@ -91,13 +91,27 @@ endef
 
 # The first round starts from the router's result, and a new first round voids the second.
 det_tile-eco:
-	rm -f $(DET_TILE_RESULTS)/6_1_fill_eco1.*
+	rm -f $(DET_TILE_RESULTS)/6_1_fill_eco1.* $(DET_TILE_RESULTS)/6_1_fill_eco2.*
 	$(call det-tile-eco-round,6_1_fill_pre_eco,6_0_eco,5)
 
 # The second round starts from the first round's routed result. The first round lost about 6 ps
 # between its estimate and the extracted wires of the nets it touched, so this one repairs to 10 ps.
 det_tile-eco2:
+	rm -f $(DET_TILE_RESULTS)/6_1_fill_eco2.*
 	$(call det-tile-eco-round,6_1_fill_eco1,6_0_eco2,10)
+
+# Registers whose output the repair cannot rebuffer, swapped to their SLVT twins on the routed database
+# of the second round. No wire changes, so the round needs no route, only its final report and GDS.
+det_tile-eco-vt:
+	test -e $(DET_TILE_RESULTS)/6_1_fill_eco2.odb || { \
+	  cp $(DET_TILE_RESULTS)/6_1_fill.odb $(DET_TILE_RESULTS)/6_1_fill_eco2.odb && \
+	  cp $(DET_TILE_RESULTS)/6_1_fill.sdc $(DET_TILE_RESULTS)/6_1_fill_eco2.sdc && \
+	  cp $(DET_TILE_RESULTS)/6_final.spef $(DET_TILE_RESULTS)/6_1_fill_eco2.spef; }
+	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt \
+	  ECO_INPUT=6_1_fill_eco2 ECO_SPEF=6_1_fill_eco2.spef ECO_SETUP_MARGIN=10 ECO_SDC=constraints/det_tile.sdc
+	! grep -n "^\[ERROR" $(DET_TILE_LOGS)/6_0_eco_vt.log
+	test $(DET_TILE_RESULTS)/6_1_fill.odb -nt $(DET_TILE_RESULTS)/6_1_fill_eco2.odb
+	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) do-6_report do-gds
 
 # Global route of the placed tile, for the congestion over the SRAM column.
 # An error under the GUI does not end the session, so the log is searched.
