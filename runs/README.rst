@@ -127,9 +127,9 @@ and extracted parasitics. DRC is not counted before routing.
      - 15,853 cells in the leg and spine rows
      - mimo_detector_run10.rst
    * - det_tile 5 (shared-multiplier LLR unit, RTL of c9dfabc)
-     - GDS, two ECO rounds, full sign-off
-     - -9.3
-     - -25.9
+     - GDS, two ECO rounds, SLVT swap, full sign-off
+     - +2.7
+     - 0
      - +10.0
      - 0
      - 0 (router), sign-off drc pass

@@ -4,8 +4,9 @@ Partition run 5: shared-multiplier LLR unit, revised budgets, fixed outline
 Run 5 takes the partition from synthesis to GDS again with the LLR unit that
 shares six multipliers over four cycles, the revised port budgets
 (doc/budgets.rst) and the outline fixed at 203.904 x 157.410 um, then closes
-it in three scripted ECO rounds. Flow of commit 6cd8956 to fc136c2 (the ECO
-rounds), 8 threads.
+it in two scripted ECO rounds and an SLVT swap of six registers; a third round
+was tried and withdrawn. Flow of commit 6cd8956 to c0df8b0 (the ECO
+stages), 8 threads.
 
 Stages
 ------
@@ -41,7 +42,7 @@ Stages
    * - ECO round 2 (10 ps)
      - 37 min
      - 42 resized (38 Vt), 35 pin swaps, 11 hold buffers; 116 nets changed
-   * - ECO round 3 (20 ps)
+   * - ECO round 3 (20 ps), withdrawn
      - 36 min
      - 236 resized (195 Vt), 138 pin swaps, 3 clones; 595 nets changed
 
@@ -134,4 +135,22 @@ load grew by a cloned buffer of the repair (``clone45140``). It was
 withdrawn, and the second round's result is the partition's database. Four
 of the five remaining endpoints hang on ``g_engine[0].u_engine/ml_square_s4[18]``,
 a register of high fanout whose rebuffering the repair gives up on
-(RSZ-0075); a targeted fix on that register is the next step.
+(RSZ-0075).
+
+SLVT swap on the routed database
+--------------------------------
+
+``make det_tile-eco-vt`` (flow/eco_vt.tcl) takes the second round's routed
+database and swaps the launching registers of every path under 10 ps to
+their SLVT twins of the same size, whose footprint and pins are the same, so
+no wire changes and the extracted parasitics stay valid. A swap that costs
+hold below 10 ps is undone. Six registers were swapped
+(``ml_square_s4[18]``, ``top_metric_s4[2]`` and ``top_metric_s4[4]``,
+``ml_square_s4[3]``, two ``slice_multiples``) and one was kept for hold. The
+flow's extraction read -9.3 ps before and +4.9 ps after, hold 10.0 ps both
+times. The views written from the result are byte-identical to those before
+it, so the top's timing on them stands.
+
+``signoff run signoff/det_tile.toml -j 4 --record`` on the result: setup
++2.7 ps, hold +10.0 ps, every check passing but slack, which failed only
+because its pending row no longer had anything to hold.

@@ -10,8 +10,8 @@ det_tile,excepted_endpoints,8
 det_tile,exceptions,3
 det_tile,hold_slack_ns,0.010032
 det_tile,period_ns,0.941
-det_tile,power_mw,61.0268
-det_tile,setup_slack_ns,-0.009303
+det_tile,power_mw,61.0285
+det_tile,setup_slack_ns,0.002679
 det_tile,synth_cells,90082
 det_tile,timed_endpoints,33298
 det_tile,wire_length_um,559788

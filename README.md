@@ -14,38 +14,42 @@ the tests that cover them.
 
 ![Routed top, run 11](runs/mimo_detector_small.png)
 
-The design is not signed off. The partition passes 27 of its 28 sign-off
-checks and misses setup by 9.3 ps on five endpoints; the top of run 11 is
-routed with its ECO, and its full sign-off has not completed at this commit.
-Release 1.0 has not been made.
+The design is not signed off. The partition's timing, drop and layout
+checks pass in its sign-off; the top of run 11, routed with its ECO, passes
+setup, slew, static drop, lvs and routing in its own sign-off and misses hold
+by up to 6.1 ps at its input ports. Release 1.0 has not been made.
 
 ## Targets and results
 
-Partition figures come from its sign-off on the database of det_tile run 5
-after its second ECO round (`signoff run signoff/det_tile.toml -j 6 --record`,
-RTL of c9dfabc, flow and constraints of 26db4eb, runs/det_tile_run5.rst). Top figures
-marked "flow" are the flow's own extraction of mimo_detector run 11 after its
-ECO, not the sign-off's. Timing is at SS (0.63 V, 100 C) for setup and FF for
-hold, with 5% OCV, 28 ps setup and 8 ps hold uncertainty.
+Partition figures come from its sign-off on det_tile run 5 after two ECO
+rounds and the SLVT swap of six registers (`signoff run signoff/det_tile.toml
+--record`, RTL of c9dfabc, flow and constraints of commit c0df8b0,
+runs/det_tile_run5.rst). Top figures come from its sign-off on run 11 after
+its ECO (`signoff run signoff/mimo_detector.toml -j 8 --record`, flow of
+bfd7a60, runs/mimo_detector_run11.rst), which times each partition by its
+Liberty views. Flat timing (`make flat-timing`) read both routed levels with
+their extracted SPEF. Timing is at SS (0.63 V, 100 C) for setup and at every
+corner for hold, with 5% OCV, 28 ps setup and 8 ps hold uncertainty.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Clock, partition routed | slack >= 0, every mode and corner | setup -9.3 ps at SS in func on 5 of 16,491 endpoints (TNS -25.9 ps), hold +10.0 ps | runs/det_tile_run5.rst |
-| Clock, top routed | slack >= 0 | flow: setup +16.0 ps, hold +10.2 ps; sign-off not complete | runs/mimo_detector_run11.rst |
-| Flat timing, ports within the revised budgets | slack >= 0, no port over | not run on run 11 at this commit | |
+| Clock, partition routed | slack >= 0, every mode and corner | setup +2.7 ps, hold +10.0 ps | runs/det_tile_run5.rst |
+| Clock, top routed | slack >= 0 | setup met at every corner; hold -0.16 ps (SS), -6.1 ps (TT), -4.0 ps (FF) on 2 to 21 input-port endpoints | runs/mimo_detector_run11.rst |
+| Flat timing | slack >= 0, every port inside its revised budget | func SS +4.9 ps, hold +6.6 ps (FF), shift met; data ports inside with 123.6 ps and 26.7 ps to spare; two scan outputs 14.3 and 2.3 ps over | doc/budgets.rst |
 | Throughput | >= 354 M tones/s | 354.23 M tones/s | bench run `workload` |
 | Latency | <= 48 cycles | 42 cycles, every run | all twelve bench runs |
-| Coverage | 90% of lines and branches | partition and top pass the sign-off's coverage check | `signoff run --only coverage` |
+| Coverage | 90% of lines and branches | both levels pass the sign-off's coverage check | sign-off runs |
 | Mutants | 85% of 30, 70% of 20 control | partition 86.7% and 95%, top 90% and 95% | doc/coverage.rst |
 | Static IR drop, partition | <= 1% | passes the sign-off's ir check | runs/det_tile_run5.rst |
-| Static IR drop, top | <= 2% | flow, with the partitions' current: 8.8 mV (1.25%); sign-off ir on run 9's copy with the new grid 1.24% and 1.25% | runs/mimo_detector_run10.rst |
+| Static IR drop, top | <= 2% | passes the sign-off's ir check at 27 VDD and 28 VSS bumps; flow analysis with the partitions' current 8.8 mV (1.25%) | runs/mimo_detector_run11.rst |
+| Slew, capacitance | within Liberty and SDC limits | both levels pass the sign-off's electrical check (run 9: 49 pins over) | sign-off runs |
 | Power, partition | | 61.03 mW at TT on the workload | runs/det_tile_run5.rst |
 | Partition cells | 170,000 at most (twice a planned 85,000) | 83,120 at sign-off without buffers and ties, 90,082 at synthesis | runs/det_tile_run5.rst |
 | Partition outline | 36,700 um2 at most, 53% start | 203.904 x 157.410 um die (32,097 um2), fixed in flow/det_tile/floorplan_outline.tcl | runs/det_tile_run5.rst |
 | Top outline | 325,300 um2 at most | 436.752 x 655.830 um bounding box (286,435 um2), notch 23.1% | `make mimo_detector-check-floorplan` |
 | Spine, plain channel | about 20 um, <= 12 um | 24.6 um, 10.8 um | `make mimo_detector-check-floorplan` |
 | Pair registers | level with their pins | 740 of 740 within 20 um, worst 0.9 um | `make mimo_detector-check-floorplan` |
-| DRC, LVS | clean | partition: sign-off drc and lvs pass; top: detailed route 0 violations, sign-off not complete | runs/ |
+| DRC, LVS | clean | partition: sign-off drc and lvs pass; top: lvs and routing pass, detailed route 0 violations | sign-off runs |
 
 The subsystem is about 350,000 cells rather than the 112,000 first estimated:
 the partition measured 99,447 cells with `NUM_ENGINES` at its minimum of 2,
@@ -57,23 +61,24 @@ design is neither padded nor cut.
 Closed in this state:
 
 - Specification, interfaces, review tables, both budget tables with the
-  revision's derivation, and the integration notes (doc/).
+  revision's derivation and the flat run after it, and the integration notes
+  (doc/).
 - Bit-exact reference model and generated cases (model/, tests/cases/).
 - Full RTL of both levels with the shared-multiplier LLR unit (latency 42
   cycles), in a form that Icarus compiles; the four-state check runs on the
   RTL as written.
 - Self-checking bench of twelve runs at both levels; mutant draws at both
-  levels over their bars, each survivor accounted for in doc/coverage.rst.
+  levels over their bars, each survivor accounted for in doc/coverage.rst
+  (the engine residual of -512 proved unreachable from the ports).
 - The partition from synthesis to GDS at a fixed outline with the revised
   budgets, two scripted ECO rounds that reroute exactly the nets they change,
-  and the full sign-off: 27 checks pass, slack fails.
-- The top's grid derived from the partitions' current (M7 pairs on each
-  partition's center line, M8 and M9 1.6 um every 5.4 um, 60 um bumps), and
-  the flow's drop analysis counting the partitions' power.
+  and an SLVT swap of six registers on the routed database.
+- The top's grid derived from the partitions' current, and the flow's drop
+  analysis counting the partitions' power and failing below 200 mW.
 - The top's pair registers placed level with their pins, long spine wires
   buffered before routing, scan segments kept within a clock domain (scan
-  hold buffers 2,500 to 12), the tree balanced on midway arrivals, and the
-  top's ECO routing clean (make signoff runs it).
+  hold buffers from 2,500 to 12), the tree balanced on midway arrivals, and
+  the top's ECO routing clean as a stage of `make signoff`.
 - `make handoff` with the LEF read back and the view timing compared with
   flat timing; flat timing fails on any port beyond its budget.
 - CI in four lanes side by side.
@@ -89,13 +94,28 @@ equivalent; the four-state check).
 
 Open, each in signoff/pending with its figure:
 
-- Partition setup -9.3 ps at SS on five endpoints, four of them behind one
-  engine register of high fanout (`g_engine[0].u_engine/ml_square_s4[18]`),
-  which the repair cannot rebuffer (RSZ-0075). A third ECO round at 20 ps made it worse
-  (-57.8 ps, from its clone moves) and was withdrawn.
-- The top's full sign-off, flat timing against the revised budgets, and the
-  scan simulations on run 11 have not completed at this commit.
-- CI: not yet timed in a clean clone in its new form (48 minutes before).
+- Top hold at its input ports (`fac_data` into `u_factor.port_data`): -6.1 ps
+  at TT on 14 endpoints, -4.0 ps at FF, -0.16 ps at SS. The flow repairs
+  hold at the slow and fast corners only; the next ECO round must repair
+  against the typical corner too.
+- Two scan outputs of `u_tile1` use 14.3 and 2.3 ps more than their `func`
+  budget in flat timing, although their paths meet timing (the top's lockup
+  latch borrows), so `make flat-timing` fails.
+- The view timing of the partition is optimistic at its inputs against flat
+  timing (up to 72 ps on setup, measured on run 9's databases), because the
+  views are characterized with an ideal input edge; flat timing stays the
+  reference for partition ports.
+- The scan simulations, the own checks and `make handoff` have not been run
+  on run 11 and partition run 5; the top's GDS was merged with the partition
+  before its SLVT swap (the views are byte-identical, the GDS differs in six
+  cells' implant layers).
+- CI has not been timed in a clean clone in its new form (48 minutes before,
+  an estimated 22.5 from the recorded step times).
+- Release 1.0 has not been made.
+- Design review findings T1 to T4 (doc/design_review.rst) are open; T3 is a
+  latency of up to 51 cycles counted from a tone's first offer after a
+  symbol sent at one tone every 3 cycles, where the bench counts from
+  acceptance.
 - Weakness: 204 of 576 single-bit faults in Booth rows 0 to 5 of the LLR
   lanes go unseen by the bench in a lane model (none is in a mutant draw).
 
