@@ -50,35 +50,39 @@ def group_of(port):
     raise RuntimeError(f"port {port} belongs to no group")
 
 
-def read_ports(path, mode, corner, summary):
+def table_rows(path, header):
     if not os.path.isfile(path):
         raise RuntimeError(f"{path} is missing")
-    rows = []
     with open(path, newline="") as handle:
         reader = csv.reader(handle)
-        if next(reader, None) != HEADER:
+        if next(reader, None) != header:
             raise RuntimeError(f"{path} has an unknown header")
         for row in reader:
             where = f"{path} line {reader.line_num}"
-            if len(row) != len(HEADER):
+            if len(row) != len(header):
                 raise RuntimeError(f"{where} has {len(row)} fields")
-            entry = dict(zip(HEADER, row))
-            if (entry["mode"], entry["corner"]) != (mode, corner) or entry["instance"] not in TILES \
-                    or entry["direction"] not in ("input", "output") or entry["status"] not in STATUSES:
-                raise RuntimeError(f"{where} not understood: {','.join(row)}")
-            for name in ("budget_max_ps", "budget_min_ps"):
+            yield where, row, dict(zip(header, row))
+
+
+def read_ports(path, mode, corner, summary):
+    rows = []
+    for where, row, entry in table_rows(path, HEADER):
+        if (entry["mode"], entry["corner"]) != (mode, corner) or entry["instance"] not in TILES \
+                or entry["direction"] not in ("input", "output") or entry["status"] not in STATUSES:
+            raise RuntimeError(f"{where} not understood: {','.join(row)}")
+        for name in ("budget_max_ps", "budget_min_ps"):
+            entry[name] = number(entry[name], where)
+        measured = ("external_max_ps", "margin_max_ps", "external_min_ps", "margin_min_ps")
+        if entry["status"] == "timed":
+            for name in measured:
                 entry[name] = number(entry[name], where)
-            measured = ("external_max_ps", "margin_max_ps", "external_min_ps", "margin_min_ps")
-            if entry["status"] == "timed":
-                for name in measured:
-                    entry[name] = number(entry[name], where)
-                if abs(entry["budget_max_ps"] - entry["external_max_ps"] - entry["margin_max_ps"]) > 0.15 \
-                        or abs(entry["external_min_ps"] - entry["budget_min_ps"] - entry["margin_min_ps"]) > 0.15:
-                    raise RuntimeError(f"{where}: margins do not add up")
-            elif any(entry[name] for name in measured):
-                raise RuntimeError(f"{where}: an {entry['status']} port has figures")
-            entry["group"] = group_of(entry["port"])
-            rows.append(entry)
+            if abs(entry["budget_max_ps"] - entry["external_max_ps"] - entry["margin_max_ps"]) > 0.15 \
+                    or abs(entry["external_min_ps"] - entry["budget_min_ps"] - entry["margin_min_ps"]) > 0.15:
+                raise RuntimeError(f"{where}: margins do not add up")
+        elif any(entry[name] for name in measured):
+            raise RuntimeError(f"{where}: an {entry['status']} port has figures")
+        entry["group"] = group_of(entry["port"])
+        rows.append(entry)
 
     ports = {tile: sorted(row["port"] for row in rows if row["instance"] == tile) for tile in TILES}
     for tile in TILES:

@@ -5,38 +5,28 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from flat_report import GROUPS, TILES, group_of  # noqa: E402
+from flat_report import GROUPS, TILES, group_of, table_rows  # noqa: E402
 
 HEADER = ["model", "mode", "corner", "instance", "port", "direction", "setup_ps", "hold_ps"]
 CHECKS = (("setup", "setup_ps"), ("hold", "hold_ps"))
 
 
 def read_slack(path, model, mode, corner):
-    if not os.path.isfile(path):
-        raise RuntimeError(f"{path} is missing")
     ports = {}
-    with open(path, newline="") as handle:
-        reader = csv.reader(handle)
-        if next(reader, None) != HEADER:
-            raise RuntimeError(f"{path} has an unknown header")
-        for row in reader:
-            where = f"{path} line {reader.line_num}"
-            if len(row) != len(HEADER):
-                raise RuntimeError(f"{where} has {len(row)} fields")
-            entry = dict(zip(HEADER, row))
-            if (entry["model"], entry["mode"], entry["corner"]) != (model, mode, corner) \
-                    or entry["instance"] not in TILES or entry["direction"] not in ("input", "output"):
-                raise RuntimeError(f"{where} not understood: {','.join(row)}")
-            for _, key in CHECKS:
-                try:
-                    entry[key] = float(entry[key]) if entry[key] else None
-                except ValueError:
-                    raise RuntimeError(f"{where}: '{entry[key]}' is not a number")
-            entry["group"] = group_of(entry["port"])
-            key = (entry["instance"], entry["port"])
-            if key in ports:
-                raise RuntimeError(f"{where}: {entry['instance']}/{entry['port']} is listed twice")
-            ports[key] = entry
+    for where, row, entry in table_rows(path, HEADER):
+        if (entry["model"], entry["mode"], entry["corner"]) != (model, mode, corner) \
+                or entry["instance"] not in TILES or entry["direction"] not in ("input", "output"):
+            raise RuntimeError(f"{where} not understood: {','.join(row)}")
+        for _, key in CHECKS:
+            try:
+                entry[key] = float(entry[key]) if entry[key] else None
+            except ValueError:
+                raise RuntimeError(f"{where}: '{entry[key]}' is not a number")
+        entry["group"] = group_of(entry["port"])
+        key = (entry["instance"], entry["port"])
+        if key in ports:
+            raise RuntimeError(f"{where}: {entry['instance']}/{entry['port']} is listed twice")
+        ports[key] = entry
     if not ports:
         raise RuntimeError(f"{path} lists no port")
     return ports
