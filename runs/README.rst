@@ -136,11 +136,11 @@ and extracted parasitics. DRC is not counted before routing.
      - 203.9 x 157.4 um die, 83,120 cells
      - det_tile_run5.rst
    * - mimo_detector 11 (views of det_tile 5)
-     - GDS, ECO
-     - +16.0 (flow)
+     - GDS, ECO, full sign-off
+     - +16.0
      - 0
-     - +10.2 (flow)
+     - -6.1 (TT)
      - 0
-     - 0 (router)
+     - 0 (router), sign-off drc pass
      - 436.8 x 655.8 um die
      - mimo_detector_run11.rst

@@ -15,20 +15,20 @@ det_tile,setup_slack_ns,0.002679
 det_tile,synth_cells,90082
 det_tile,timed_endpoints,33298
 det_tile,wire_length_um,559788
-mimo_detector,bench_latency_cycles,38
-mimo_detector,bench_symbol_end_ns,14807.1
+mimo_detector,bench_latency_cycles,42
+mimo_detector,bench_symbol_end_ns,14810.9
 mimo_detector,bench_symbol_start_ns,3708.01
 mimo_detector,bench_tone_rate_mtps,354.23
-mimo_detector,cell_area_um2,2813.27
-mimo_detector,core_area_um2,320222
-mimo_detector,die_area_um2,325233
-mimo_detector,excepted_endpoints,316
-mimo_detector,exceptions,6
-mimo_detector,hold_slack_ns,-0.012648
+mimo_detector,cell_area_um2,2704.09
+mimo_detector,core_area_um2,281734
+mimo_detector,die_area_um2,286435
+mimo_detector,excepted_endpoints,348
+mimo_detector,exceptions,7
+mimo_detector,hold_slack_ns,-0.006073
 mimo_detector,max_delays_ns,0.941
 mimo_detector,period_ns,0.941
-mimo_detector,power_mw,253.544
-mimo_detector,setup_slack_ns,-0.032601
+mimo_detector,power_mw,252.456
+mimo_detector,setup_slack_ns,0.015972
 mimo_detector,synth_cells,9824
-mimo_detector,timed_endpoints,19057
-mimo_detector,wire_length_um,341103
+mimo_detector,timed_endpoints,18993
+mimo_detector,wire_length_um,290625

@@ -16,8 +16,8 @@ the tests that cover them.
 
 The design is not signed off. The partition's timing, drop and layout
 checks pass in its sign-off; the top of run 11, routed with its ECO, passes
-setup, slew, static drop, lvs and routing in its own sign-off and misses hold
-by up to 6.1 ps at its input ports. Release 1.0 has not been made.
+setup, drc, lvs, routing and 21 more checks in its own sign-off, and misses
+hold by up to 6.1 ps at its input ports. Release 1.0 has not been made.
 
 ## Targets and results
 
@@ -43,13 +43,13 @@ corner for hold, with 5% OCV, 28 ps setup and 8 ps hold uncertainty.
 | Static IR drop, partition | <= 1% | passes the sign-off's ir check | runs/det_tile_run5.rst |
 | Static IR drop, top | <= 2% | passes the sign-off's ir check at 27 VDD and 28 VSS bumps; flow analysis with the partitions' current 8.8 mV (1.25%) | runs/mimo_detector_run11.rst |
 | Slew, capacitance | within Liberty and SDC limits | both levels pass the sign-off's electrical check (run 9: 49 pins over) | sign-off runs |
-| Power, partition | | 61.03 mW at TT on the workload | runs/det_tile_run5.rst |
+| Power | | partition 61.03 mW, top 252.5 mW at TT on the workload | runs/det_tile_run5.rst, runs/mimo_detector_run11.rst |
 | Partition cells | 170,000 at most (twice a planned 85,000) | 83,120 at sign-off without buffers and ties, 90,082 at synthesis | runs/det_tile_run5.rst |
 | Partition outline | 36,700 um2 at most, 53% start | 203.904 x 157.410 um die (32,097 um2), fixed in flow/det_tile/floorplan_outline.tcl | runs/det_tile_run5.rst |
 | Top outline | 325,300 um2 at most | 436.752 x 655.830 um bounding box (286,435 um2), notch 23.1% | `make mimo_detector-check-floorplan` |
 | Spine, plain channel | about 20 um, <= 12 um | 24.6 um, 10.8 um | `make mimo_detector-check-floorplan` |
 | Pair registers | level with their pins | 740 of 740 within 20 um, worst 0.9 um | `make mimo_detector-check-floorplan` |
-| DRC, LVS | clean | partition: sign-off drc and lvs pass; top: lvs and routing pass, detailed route 0 violations | sign-off runs |
+| DRC, LVS | clean | both levels: sign-off drc, lvs and routing pass | sign-off runs |
 
 The subsystem is about 350,000 cells rather than the 112,000 first estimated:
 the partition measured 99,447 cells with `NUM_ENGINES` at its minimum of 2,
@@ -105,10 +105,11 @@ Open, each in signoff/pending with its figure:
   timing (up to 72 ps on setup, measured on run 9's databases), because the
   views are characterized with an ideal input edge; flat timing stays the
   reference for partition ports.
-- The scan simulations, the own checks and `make handoff` have not been run
-  on run 11 and partition run 5; the top's GDS was merged with the partition
-  before its SLVT swap (the views are byte-identical, the GDS differs in six
-  cells' implant layers).
+- The own checks and `make handoff` have not been run on run 11 and
+  partition run 5 (the scan simulations have: 8 of 8 chains pass at each
+  level). The top's GDS was merged with the partition before its SLVT swap
+  (the views are byte-identical, the GDS differs in six cells' implant
+  layers).
 - CI has not been timed in a clean clone in its new form (48 minutes before,
   an estimated 22.5 from the recorded step times).
 - Release 1.0 has not been made.
