@@ -95,8 +95,8 @@ Pictures
 
 .. image:: det_tile_routed_ir_drop.png
 
-Sign-off
---------
+Sign-off of the second round
+----------------------------
 
 ``signoff run signoff/det_tile.toml -j 6 --record`` on the second round's
 database, with the functional mode's scan-input exception: SIGNOFF FAIL, 27
@@ -151,6 +151,6 @@ flow's extraction read -9.3 ps before and +4.9 ps after, hold 10.0 ps both
 times. The views written from the result are byte-identical to those before
 it, so the top's timing on them stands.
 
-``signoff run signoff/det_tile.toml -j 4 --record`` on the result: setup
-+2.7 ps, hold +10.0 ps, every check passing but slack, which failed only
-because its pending row no longer had anything to hold.
+``signoff run signoff/det_tile.toml -j 5 --record`` on the result, with its
+pending row removed: SIGNOFF PASS, 28 checks, setup +2.7 ps and hold
++10.0 ps at every mode and corner.

@@ -89,9 +89,12 @@ The hold misses are the top's own input ports (``fac_data`` into
 ``u_factor.port_data``). The flow repairs hold at the slow and fast corners
 only, with 10 ps, and the sign-off also times the typical corner, where these
 short port paths come out worst. electrical and ir failed only because their
-pending rows from run 9 had nothing left to hold; a run of those two checks
-with the rows removed follows below. levels failed because the partition's
-sign-off was running again at the time.
+pending rows from run 9 had nothing left to hold: with the rows removed,
+``signoff run signoff/mimo_detector.toml --only lock,electrical,ir`` passes
+both (0 pins over the slew limit; drop within 2% at 27 VDD and 28 VSS
+bumps). levels failed because the partition's sign-off was running again at
+the time; once that run ended with SIGNOFF PASS, ``--only lock,levels``
+passes. With those, the top's only miss is hold at its input ports.
 
 Scan simulation (``make scan-sim-mimo_detector``): 8 of 8 chains pass, 4,521
 scan elements and 4 lockup latches each. Flat timing: see doc/budgets.rst.

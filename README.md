@@ -14,16 +14,17 @@ the tests that cover them.
 
 ![Routed top, run 11](runs/mimo_detector_small.png)
 
-The design is not signed off. The partition's timing, drop and layout
-checks pass in its sign-off; the top of run 11, routed with its ECO, passes
-setup, drc, lvs, routing and 21 more checks in its own sign-off, and misses
-hold by up to 6.1 ps at its input ports. Release 1.0 has not been made.
+The design is not signed off. The partition gives SIGNOFF PASS (28 checks).
+The top of run 11, routed with its ECO, passes setup, drc, lvs, routing,
+electrical, ir, levels and every other check of its sign-off but slack,
+where it misses hold by up to 6.1 ps at its own input ports. Release 1.0 has
+not been made.
 
 ## Targets and results
 
 Partition figures come from its sign-off on det_tile run 5 after two ECO
 rounds and the SLVT swap of six registers (`signoff run signoff/det_tile.toml
---record`, RTL of c9dfabc, flow and constraints of commit c0df8b0,
+--record`: SIGNOFF PASS, RTL of c9dfabc, flow and constraints of commit c0df8b0,
 runs/det_tile_run5.rst). Top figures come from its sign-off on run 11 after
 its ECO (`signoff run signoff/mimo_detector.toml -j 8 --record`, flow of
 bfd7a60, runs/mimo_detector_run11.rst), which times each partition by its
@@ -72,7 +73,7 @@ Closed in this state:
   (the engine residual of -512 proved unreachable from the ports).
 - The partition from synthesis to GDS at a fixed outline with the revised
   budgets, two scripted ECO rounds that reroute exactly the nets they change,
-  and an SLVT swap of six registers on the routed database.
+  and an SLVT swap of six registers on the routed database: SIGNOFF PASS.
 - The top's grid derived from the partitions' current, and the flow's drop
   analysis counting the partitions' power and failing below 200 mW.
 - The top's pair registers placed level with their pins, long spine wires
