@@ -279,7 +279,7 @@ own insertion delay. ``write_timing_model`` puts that delay in the Liberty
 views as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
 ``clk``, written with ideal drivers and zero source latency, so they count
 from the pin (flow/det_tile/views.tcl). The figures below are from the
-views of det_tile run 5 after its third ECO round.
+views of det_tile run 5 after its second ECO round and its SLVT swap.
 
 .. list-table:: Insertion delay of the partition (det_tile run 5, views det_tile_SS.lib, det_tile_TT.lib, det_tile_FF.lib)
    :header-rows: 1
@@ -531,11 +531,10 @@ top's cannot break shift hold.
      - ends at ``scan_out[k]`` on the leg's west edge
 
 A chain holds 4 x 999 = 3,996 partition flops plus the entry register and the
-top's segment. With run 9's segment that makes 4,521 flops, against the 4,717
-to 4,721 that ``make scan-sim-mimo_detector`` shifted with the previous
-partition. The top has 32 lockup latches in all. ``make scan-sim-det_tile``
-and ``make scan-sim-mimo_detector`` shift every chain on the routed netlists.
-Neither has run on the shared-multiplier partition yet.
+top's segment. ``make scan-sim-mimo_detector`` shifted 4,521 scan elements
+and 4 lockup latches through each of the eight chains of top run 11, and
+``make scan-sim-det_tile`` 999 flops through each chain of partition run 5;
+all chains pass. The top has 32 lockup latches in all.
 
 Channels and keep-outs
 ----------------------
