@@ -147,6 +147,7 @@ Other targets:
 | `make det_tile-place` | partition synthesis, floorplan, power grid, placement and scan stitching |
 | `make det_tile-gds` | partition clock tree, routing, fill, final report and GDS |
 | `make det_tile-eco`, `det_tile-eco2` | the scripted ECO on the routed partition, then a second round on its result, each with its final report and GDS |
+| `make det_tile-eco-vt` | registers that the repair cannot rebuffer swapped to their SLVT twins on the routed partition, then its final report and GDS |
 | `make det_tile-views` | LEF, Liberty (one session a corner) and GDS of the routed partition for the top |
 | `make mimo_detector-place` | top synthesis, floorplan, power grid, placement and scan stitching |
 | `make mimo_detector-cts`, `-route`, `-gds` | the top's later stages |
