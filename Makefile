@@ -33,25 +33,12 @@ include flow/spine_rule.mk
 include tests/coverage.mk
 
 # SIGN-OFF BUILD
-# Both levels from their sources to GDS, the partition's views for the top,
-# then the sign-off at both levels and the project's own checks. Every step
-# runs, and the target fails at the end if any of them failed.
-SIGNOFF_STEPS = det_tile-place det_tile-gds det_tile-eco det_tile-eco2 det_tile-eco-vt det_tile-views mimo_detector-place mimo_detector-gds mimo_detector-eco
-SIGNOFF_CHECKS = own-checks scan-sim-det_tile scan-sim-mimo_detector flat-timing
-
+# Both levels from their sources to GDS with their ECOs, the partition's views, the sign-off at both
+# levels, flat timing, the hand-off views and the own checks, with independent work side by side
+# (see flow/signoff_build.sh). Every step whose inputs exist runs, and the target fails at the end if
+# any step failed.
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || { failed="$$failed $$step"; break; }; \
-	done; \
-	for level in det_tile mimo_detector; do \
-	  signoff run signoff/$$level.toml -j $(THREADS) || failed="$$failed signoff-$$level"; \
-	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff build: failed:$$failed"; exit 1; fi; \
-	echo "signoff build: every step passed"
+	bash flow/signoff_build.sh
 
 clean:
 	rm -rf $(BUILD)/det_tile $(BUILD)/mimo_detector $(BUILD)/signoff

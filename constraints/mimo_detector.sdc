@@ -4,6 +4,10 @@ set port_budgets func
 # scan_en and test_mode are left free here, although sign-off holds them by case analysis. The kit's ICG
 # passes no edge in the timer while its test enable is held at 1, so a held scan_en would leave the
 # shift paths behind the gates without hold repair.
+# Every port delay is widened by the margin of constraints/reference_margin.tcl, since the flow's sessions
+# load several corners; sign-off's SDCs leave port_margin unset.
+source constraints/reference_margin.tcl
+set port_margin auto
 source constraints/mimo_detector_common.sdc
 
 # SCAN AND TEST CONTROLS

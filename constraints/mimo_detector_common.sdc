@@ -21,6 +21,14 @@ set_load 10 [all_outputs]
 # Budgets count from the mean clock arrival at the registers once the tree is built.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+# The flow's SDC asks for a margin (constraints/reference_margin.tcl); sign-off's modes take none.
+if {![info exists port_margin]} {
+    set port_margin 0
+} elseif {$port_margin eq "auto"} {
+    set port_margin [reference_margin $outside]
+    puts "port margin for several corners: $port_margin ps"
+}
+set early [expr {-$port_margin}]
 
 set scan_budget [expr {0.30 * $clk_period}]
 if {$port_budgets eq "shift"} {
@@ -35,31 +43,31 @@ if {$port_budgets eq "shift"} {
 
 # OBSERVATIONS
 set observation_inputs [get_ports {obs_valid obs_data[*] obs_cfg obs_first}]
-set_input_delay {*}$outside -max $observation_budget $observation_inputs
-set_input_delay {*}$outside -min 0 $observation_inputs
-set_output_delay {*}$outside -max $observation_budget [get_ports obs_ready]
-set_output_delay {*}$outside -min 0 [get_ports obs_ready]
+set_input_delay {*}$outside -max [expr {$observation_budget + $port_margin}] $observation_inputs
+set_input_delay {*}$outside -min $early $observation_inputs
+set_output_delay {*}$outside -max [expr {$observation_budget + $port_margin}] [get_ports obs_ready]
+set_output_delay {*}$outside -min $early [get_ports obs_ready]
 
 # FACTOR LOADS
 set factor_inputs [get_ports {fac_valid fac_data[*] fac_first fac_last}]
-set_input_delay {*}$outside -max $factor_budget $factor_inputs
-set_input_delay {*}$outside -min 0 $factor_inputs
-set_output_delay {*}$outside -max $factor_budget [get_ports fac_ready]
-set_output_delay {*}$outside -min 0 [get_ports fac_ready]
+set_input_delay {*}$outside -max [expr {$factor_budget + $port_margin}] $factor_inputs
+set_input_delay {*}$outside -min $early $factor_inputs
+set_output_delay {*}$outside -max [expr {$factor_budget + $port_margin}] [get_ports fac_ready]
+set_output_delay {*}$outside -min $early [get_ports fac_ready]
 
 # LLR WORDS
 set llr_outputs [get_ports {llr_valid llr_data[*] llr_first}]
-set_output_delay {*}$outside -max $llr_budget $llr_outputs
-set_output_delay {*}$outside -min 0 $llr_outputs
-set_input_delay {*}$outside -max $llr_budget [get_ports llr_ready]
-set_input_delay {*}$outside -min 0 [get_ports llr_ready]
+set_output_delay {*}$outside -max [expr {$llr_budget + $port_margin}] $llr_outputs
+set_output_delay {*}$outside -min $early $llr_outputs
+set_input_delay {*}$outside -max [expr {$llr_budget + $port_margin}] [get_ports llr_ready]
+set_input_delay {*}$outside -min $early [get_ports llr_ready]
 
 # SCAN AND TEST
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$outside -max $scan_budget $test_inputs
-set_input_delay {*}$outside -min 0 $test_inputs
-set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max [expr {$scan_budget + $port_margin}] $test_inputs
+set_input_delay {*}$outside -min $early $test_inputs
+set_output_delay {*}$outside -max [expr {$scan_budget + $port_margin}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min $early [get_ports {scan_out[*]}]
 
 # RESET
 # rst_n is asynchronous to clk. Its assertion must reach the synchronizer and its test bypass within one

@@ -15,3 +15,11 @@ source constraints/mimo_detector_common.sdc
 # where a partition's scan_in is unread. Their setup at 941 ps is therefore not
 # timed in this mode; the shift mode times it, and their hold checks stay.
 set_false_path -setup -from [get_cells {scan_entry* scan_lockup_tile*}]
+
+# SCAN LINKS OUT OF THE PARTITIONS
+# The lockup latches between partitions feed nothing but the next partition's scan_in, so what reaches
+# their D pins in this mode is never seen either; their setup is left to the shift mode too. Run 11's
+# flat timing had u_tile1's scan_out[0] and [1] at 664.3 and 652.3 ps of the 650 ps func budget, as the
+# latch they feed borrows from its transparent phase. flow/check_scan_links.py fails the final netlist
+# if any link register or latch gets another load.
+set_false_path -setup -to [get_pins {scan_lockup_tile*/D}]

@@ -40,12 +40,15 @@ own-checks:
 	$(FLOORPLAN_CHECK) --stage final --level top --pair-registers --settings flow/mimo_detector/config.mk \
 	  --odb $(OWN_TOP_ODB) > $(OWN_FINAL)/floorplan_mimo_detector.log 2>&1; \
 	  $(OWN_STATUS) $(OWN_FINAL)/floorplan_mimo_detector.log
+	python3 flow/check_scan_links.py --netlist $(OWN_TOP_NETLIST) \
+	  > $(OWN_FINAL)/scan_links.log 2>&1; $(OWN_STATUS) $(OWN_FINAL)/scan_links.log
 	for form in $(XCHECK_FORMS); do \
 	  python3 flow/check_four_state.py --form $$form --out $(OWN_FINAL)/xcheck_$$form \
 	    > $(OWN_FINAL)/xcheck_$$form.log 2>&1; $(OWN_STATUS) $(OWN_FINAL)/xcheck_$$form.log; \
 	done
 	@$(OWN_SUMMARY) $(OWN_FINAL)/slvt_share.log $(OWN_FINAL)/floorplan_det_tile.log \
-	  $(OWN_FINAL)/floorplan_mimo_detector.log $(foreach form,$(XCHECK_FORMS),$(OWN_FINAL)/xcheck_$(form).log)
+	  $(OWN_FINAL)/floorplan_mimo_detector.log $(OWN_FINAL)/scan_links.log \
+	  $(foreach form,$(XCHECK_FORMS),$(OWN_FINAL)/xcheck_$(form).log)
 
 # BAD INPUTS
 # Each case must fail, and with the lines it was made for. The four-state case skips the reset by a
@@ -76,6 +79,17 @@ own-checks-bad:
 	  grep -qF -- "$$line" $(OWN_BAD)/floorplan_final_top.log || \
 	    { echo "final top case: no line '$$line'"; exit 1; }; \
 	done
+	python3 flow/check_scan_links.py --netlist tests/cases/scan_links_bad.v --chains 2 \
+	  > $(OWN_BAD)/scan_links.log 2>&1; test $$? -eq 1
+	@for line in "FAIL  scan_entry[0..1]: a load other than u_tile0/scan_in" \
+	    "FAIL  scan_lockup_tile1[0..1]: a load other than u_tile1/scan_in" \
+	    "FAIL  scan_lockup_tile2: 1 link cells, 2 expected" \
+	    "FAIL  scan_lockup_tile3[0..1]: a load other than u_tile3/scan_in" "SCAN-LINKS FAIL (4 failed)"; do \
+	  grep -qxF -- "$$line" $(OWN_BAD)/scan_links.log || { echo "scan links case: no line '$$line'"; exit 1; }; \
+	done
+	python3 flow/check_scan_links.py --netlist $(OWN_BAD)/missing.v > $(OWN_BAD)/scan_links_missing.log 2>&1; \
+	  test $$? -eq 1
+	grep -q "^FAIL  .*missing.v: .*No such file" $(OWN_BAD)/scan_links_missing.log
 	python3 flow/check_four_state.py --form rtl --out $(OWN_BAD)/xcheck_no_reset --plusarg +skip_reset \
 	  > $(OWN_BAD)/xcheck_no_reset.log 2>&1; test $$? -eq 1
 	@for output in obs_ready fac_ready llr_valid; do \

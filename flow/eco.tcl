@@ -11,12 +11,21 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # EXTRACTED PARASITICS AND BUDGETS AT THE TREE
+# The SDC sets the port budgets against the register nearest the mean clock arrival. Read before the
+# parasitics, it picked the top's reference from arrivals without wires, one 16.6 ps early at the typical
+# corner (run 11). ECO_PARASITICS_FIRST = 1 reads them first; the partition's rounds keep the order they
+# were closed with, so that its closed database rebuilds as it was signed off.
+proc read_parasitics {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+  }
+}
+set parasitics_first [expr {[info exists ::env(ECO_PARASITICS_FIRST)] && $::env(ECO_PARASITICS_FIRST) == 1}]
+if {$parasitics_first} { read_parasitics }
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
-}
+if {!$parasitics_first} { read_parasitics }
 report_wns
 report_tns
 report_worst_slack -min

@@ -27,6 +27,8 @@ export CORNER         = WC
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(DET_TILE_SLOW) $(SRAM_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(DET_TILE_FAST) $(SRAM_LIB)
+# The ECO round loads the typical corner as well (see rules.mk).
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(DET_TILE_TYP) $(SRAM_LIB)
 
 # SYNTHESIS
 export ASAP7_USE_VT           = RVT LVT

@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+"""Scan links of the top: each chain's entry register and each lockup latch between partitions drives
+only a partition's scan_in bit.
+
+The top's functional SDC leaves the setup of these links to the shift mode (set_false_path -setup from
+scan_entry* and scan_lockup_tile*, and to the latches' D pins). That holds only while nothing but a
+partition's scan_in, which the partition never reads with scan_en at 0, sees their outputs. This check
+reads the top's netlist and fails on any other load, and on a link that is missing.
+"""
+import argparse
+import re
+import sys
+
+STATEMENT_END = re.compile(r";")
+INSTANCE = re.compile(r"^\s*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\((.*)\)\s*$", re.S)
+KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
+PARTITION = "det_tile"
+# Link registers and latches, named by synthesis after the RTL's signals, and the partition that each
+# kind of link feeds.
+LINKS = {
+    "scan_entry": "u_tile0",
+    "scan_lockup_tile1": "u_tile1",
+    "scan_lockup_tile2": "u_tile2",
+    "scan_lockup_tile3": "u_tile3",
+}
+CHAINS = 8                     # scan chains of the top
+REPEATER = re.compile(r"^(BUF|INV|HB)\w*_ASAP7_75t_(R|L|SL)$")
+
+
+def split_top(text, separator):
+    """Splits at separators outside brackets and braces."""
+    parts, depth, start = [], 0, 0
+    for index, char in enumerate(text):
+        if char in "({":
+            depth += 1
+        elif char in ")}":
+            depth -= 1
+        elif char == separator and depth == 0:
+            parts.append(text[start:index])
+            start = index + 1
+    parts.append(text[start:])
+    return [part.strip() for part in parts if part.strip()]
+
+
+def pins_of(body):
+    """{pin: [net of each bit, most significant first]} from '.PIN(expr), ...'."""
+    pins = {}
+    for part in split_top(body, ","):
+        match = re.match(r"^\.(\w+)\s*\((.*)\)$", part, re.S)
+        if not match:
+            raise ValueError(f"unparsed connection '{part[:60]}'")
+        expr = match.group(2).strip()
+        if expr.startswith("{"):
+            nets = split_top(expr[1:-1], ",")
+        else:
+            nets = [expr] if expr else []
+        pins[match.group(1)] = [net.strip() for net in nets]
+    return pins
+
+
+def read_top(path, top):
+    text = open(path).read()
+    text = re.sub(r"//[^\n]*", "", text)
+    found = re.search(rf"\bmodule\s+{re.escape(top)}\b(.*?)\bendmodule\b", text, re.S)
+    if not found:
+        raise ValueError(f"no module {top} in {path}")
+    instances = []
+    for statement in found.group(1).split(";"):
+        match = INSTANCE.match(statement)
+        if not match or match.group(1) in KEYWORDS:
+            continue
+        instances.append((match.group(1).lstrip("\\"), match.group(2), pins_of(match.group(3))))
+    header = re.search(rf"\bmodule\s+{re.escape(top)}\s*\((.*?)\)\s*;", text, re.S)
+    ports = {port.strip().lstrip("\\") for port in header.group(1).split(",")} if header else set()
+    return instances, ports
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", default="mimo_detector")
+    parser.add_argument("--chains", type=int, default=CHAINS)
+    args = parser.parse_args()
+    try:
+        instances, ports = read_top(args.netlist, args.top)
+    except (OSError, ValueError) as error:
+        print(f"FAIL  {args.netlist}: {error}")
+        print("SCAN-LINKS FAIL (1 failed)")
+        return 1
+
+    # Every connection of every net: (instance, master, pin, bit).
+    uses = {}
+    pins_by_name = {name.strip(): pins for master, name, pins in instances}
+    for master, name, pins in instances:
+        for pin, nets in pins.items():
+            for position, net in enumerate(nets):
+                uses.setdefault(net, []).append((name.strip(), master, pin, len(nets) - 1 - position))
+
+    failed = 0
+    items = 0
+    for prefix, tile in LINKS.items():
+        links = [(name, pins) for master, name, pins in instances
+                 if name.lstrip("\\").startswith(prefix + "[")]
+        items += 1
+        if len(links) != args.chains:
+            print(f"FAIL  {prefix}: {len(links)} link cells, {args.chains} expected")
+            failed += 1
+            continue
+        bad = []
+        for name, pins in links:
+            output = pins.get("Q") or pins.get("QN")
+            if not output or len(output) != 1:
+                bad.append(f"{name.strip()}: no single output pin")
+                continue
+            chain = int(re.match(rf"^\\?{prefix}\[(\d+)\]", name).group(1))
+            expected = [(tile, PARTITION, "scan_in", chain)]
+            got = []
+            # Buffers and inverters that the flow put on the link are followed to their loads.
+            pending = [(output[0], name.strip())]
+            while pending:
+                net, source = pending.pop()
+                if net.lstrip("\\") in ports:
+                    got.append(("port", args.top, net, 0))
+                for use in uses.get(net, []):
+                    if use[0] == source:
+                        continue
+                    if REPEATER.match(use[1]) and use[2] == "A":
+                        pending.append((pins_by_name[use[0]]["Y"][0], use[0]))
+                    else:
+                        got.append(use)
+            if got != expected:
+                bad.append(f"{name.strip()} drives {got or 'nothing'}")
+        if bad:
+            failed += 1
+            print(f"FAIL  {prefix}[0..{args.chains - 1}]: a load other than {tile}/scan_in")
+            for line in bad:
+                print(f"      {line}")
+        else:
+            print(f"PASS  {prefix}[0..{args.chains - 1}]: each drives only {tile}/scan_in of its chain")
+    print(f"SCAN-LINKS {'FAIL' if failed else 'PASS'} ({failed} failed)")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
