@@ -24,11 +24,12 @@ export ADDITIONAL_LIBS = $(DET_TILE_SLOW)
 # CORNERS
 # The SRAM's view is loaded so that the SDC's derate on it names a cell at this level too.
 export CORNER         = WC
-export CORNERS        = slow fast
+# Every stage repairs at the typical corner too: run 11, repaired at slow and fast only, missed hold at
+# typical on its factor inputs.
+export CORNERS        = slow typical fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(DET_TILE_SLOW) $(SRAM_LIB)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(DET_TILE_FAST) $(SRAM_LIB)
-# The ECO round loads the typical corner as well (see rules.mk).
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(DET_TILE_TYP) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(DET_TILE_FAST) $(SRAM_LIB)
 
 # SYNTHESIS
 export ASAP7_USE_VT           = RVT LVT

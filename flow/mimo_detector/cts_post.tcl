@@ -139,6 +139,14 @@ for {set pass 0} {$pass < 6} {incr pass} {
 report_clock_skew -digits 1
 source flow/mimo_detector/clock_report.tcl
 
+# PORT BUDGETS AGAINST THE BALANCED TREE
+# The taps moved every arrival, so the SDC is read again: its reference register and port margin come
+# from the balanced tree with placement wires. Read before the balance, it kept a register that the
+# balance had moved off the mean.
+estimate_parasitics -placement
+source $::env(MIMO_DETECTOR_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
 # TIMING REPAIR
 repair_timing_helper
 detailed_placement

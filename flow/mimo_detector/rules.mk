@@ -57,9 +57,8 @@ mimo_detector-gds: mimo_detector-views
 # ECO ON THE ROUTED TOP
 # The same script as the partition's rounds, from the router's result kept as 6_1_fill_pre_eco. Its
 # repairs are spread through the merge, so every net is routed again from its guides (see flow/eco.tcl).
-# It reads the parasitics before the SDC and repairs at the typical corner too, with the port margin of
-# constraints/reference_margin.tcl: run 11, whose round did neither, missed hold by 6.1 ps at typical on
-# the factor inputs, whose capture registers sit 42 ps after the mean arrival there.
+# It reads the parasitics before the SDC, so that the port budgets' reference register is picked with
+# them: run 11's round did not, and missed hold by 6.1 ps at typical on the factor inputs.
 mimo_detector-eco: mimo_detector-views
 	test -e $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_eco.odb || { \
 	  cp $(MIMO_DETECTOR_RESULTS)/6_1_fill.odb $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_eco.odb && \
@@ -67,7 +66,7 @@ mimo_detector-eco: mimo_detector-views
 	  cp $(MIMO_DETECTOR_RESULTS)/6_final.spef $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_eco.spef; }
 	$(MIMO_DETECTOR_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_INPUT=6_1_fill_pre_eco ECO_SPEF=6_1_fill_pre_eco.spef ECO_SETUP_MARGIN=5 ECO_SDC=constraints/mimo_detector.sdc \
-	  ECO_REROUTE=all CORNERS="slow typical fast" ECO_PARASITICS_FIRST=1
+	  ECO_REROUTE=all ECO_PARASITICS_FIRST=1
 	! grep -n "^\[ERROR" $(MIMO_DETECTOR_BUILD)/logs/6_0_eco.log
 	test $(MIMO_DETECTOR_RESULTS)/6_1_fill.odb -nt $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_eco.odb
 	$(MIMO_DETECTOR_ORFS) do-6_report do-gds
