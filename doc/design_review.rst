@@ -184,7 +184,8 @@ The LLR unit of commit 2272a2d shares six multipliers over four cycles, which
 moves the latency from 38 to 42 cycles and the planned partition to about
 85,000 cells. The plan of commit b25df16 was read against the requirements and
 ``rtl/llr_unit.sv``, ``rtl/llr_merge.sv`` and ``rtl/obs_ingress.sv`` of that
-commit. The findings are open until the plan or a test takes them up.
+commit. Each finding is taken up by the plan's text, as its row says; none
+needed a change of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -204,9 +205,10 @@ commit. The findings are open until the plan or a test takes them up.
        without a synthesis report). That moves the pins, both pairs and the
        top outline on which the port budgets were revised once.
      - medium
-     - None yet. The plan should give the shared unit's outline and say that
-       the final flat run checks the revised budgets on it.
-     - open (the die-area goals are upper bounds and still hold)
+     - Sizes and margins gives the shared unit's fixed outline (203.904 x
+       157.410 um, 32,097 um2), its pins and the top's 436.752 x 655.830 um,
+       and says that the final flat run checks the revised budgets on it.
+     - plan text; the final flat run (doc/budgets.rst)
    * - T2
      - The subsystem's 350,000 cells add synthesis counts without buffers and
        ties, while the specification's 112,000 is as placed. Run 4 of the
@@ -214,8 +216,10 @@ commit. The findings are open until the plan or a test takes them up.
        and the top has 13,603 at synthesis and 16,963 routed, not 12,000.
        Scaled the same way, the subsystem as placed is about 430,000 cells.
      - low
-     - None yet. The plan should give both counts and name the basis of each.
-     - open
+     - Sizes and margins gives both counts with their basis: 341,839
+       counted by the sign-off over both levels, about 429,000 routed
+       instances without taps, fill and decap.
+     - plan text, from partition run 5 and top run 11
    * - T3
      - After a 234-tone symbol at one tone every 3 cycles, the next symbol's
        first tone waits up to 9 cycles for tile 0 before it is accepted
@@ -223,10 +227,11 @@ commit. The findings are open until the plan or a test takes them up.
        the tone was first offered, against 47 cycles at the old depth of 38.
        The plan counts latency from acceptance, which the bench also does.
      - low
-     - None yet. The plan should state that the specification's 48 cycles
-       run from acceptance and that the wait at such a boundary falls to the
-       source.
-     - open (bench run ``short`` counts from acceptance only)
+     - Pipeline and latency states that the 48 cycles run from the
+       accepting edge of the valid/ready port, and that the wait at such a
+       boundary falls to the source (51 cycles from first offer, 42 from
+       acceptance).
+     - plan text; bench run ``short`` counts from acceptance
    * - T4
      - The plan says the output register loads with ``llr_valid``. In the RTL
        ``llr_data`` and ``llr_first`` load at every edge of the unit's gated
@@ -235,10 +240,12 @@ commit. The findings are open until the plan or a test takes them up.
        its valid, so no wrong word is delivered. The extra toggling reaches
        the partition's ports and the pair stage inputs.
      - low
-     - None yet. The plan text should match the RTL, or the register should
-       load only in the last cycle.
-     - bench runs check words only at ``llr_valid``; the workload power run
-       includes the extra toggling
+     - LLR unit now says that ``llr_data`` and ``llr_first`` load at every
+       edge of the unit's gated clock and are meant only with ``llr_valid``,
+       as the RTL does. The register is left as it is: the extra toggling is
+       in the workload power figure.
+     - plan text; bench runs check words only at ``llr_valid``; the workload
+       power run includes the extra toggling
 
 Checked against the same commit and found sound:
 

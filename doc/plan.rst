@@ -386,6 +386,13 @@ below is a count of register stages, starting with the port register that
 loads at the accepting edge. The output register loads 41 cycles after that
 edge and the word is transferred at the next one.
 
+The specification's 48 cycles run from input to output, and on a valid/ready
+port the input is the accepting edge. A tone that the source offers while
+``obs_ready`` is low waits at the source: after a 234-tone symbol at one tone
+every 3 cycles, the next symbol's first tone can wait up to 9 cycles for tile
+0 (see Flow control), so its word leaves up to 51 cycles after it was first
+offered and 42 after it was accepted. The bench counts from acceptance.
+
 .. list-table::
    :header-rows: 1
 
@@ -458,7 +465,10 @@ Groups 0 to 2 wait in the hold registers. Group 3 goes from its product
 register through the rounding straight into the output register, so it
 holds the bits whose fields take at most one other source (I b0, I b1 and
 Q b5 of both streams). The output register maps the bits to their fields
-by the constellation (see Word layouts) and loads with ``llr_valid``.
+by the constellation (see Word layouts). Its ``llr_data`` and ``llr_first``
+load at every edge of the unit's gated clock (E27 to E33), so the 144 outputs
+may change while ``llr_valid`` is low; they are meant only in the cycle that
+``llr_valid`` marks, and the spine's pair stage ANDs each word with its valid.
 
 .. list-table::
    :header-rows: 1
@@ -802,24 +812,37 @@ Sizes and margins
    * - Subsystem cells (planned)
      - 4 x 85,000 + about 12,000 in the top
      - about 350,000
+   * - Partition cells (built, run 5)
+     - the sign-off's count of the synthesized netlist, without buffers and
+       ties; and the routed netlist's instances, buffers and hold cells
+       included, without taps, fill and decap
+     - 83,120 counted; 103,562 routed
+   * - Subsystem cells (built)
+     - the sign-off's count over both levels (top run 11); and 4 x 103,562
+       + 15,205 routed instances of top run 11, counted the same way
+     - 341,839 counted; about 429,000 routed
    * - Partition area (first plan)
      - 25,000 cells x 0.12 um2 + 4 x 1404 um2, at 53%
      - about 16,300 um2
-   * - Partition area (built)
+   * - Partition area (first LLR unit, run 4)
      - 13,417 um2 of cells + 5,618 um2 of SRAM, at 53%
-     - 35,940 um2
-   * - Partition outline (built)
-     - 35,940 um2 at 1.3:1, on the 0.432 x 0.27 um grid
-     - 216.4 x 166.1 um core
+     - 35,940 um2, a 216.4 x 166.1 um core
+   * - Partition outline (shared LLR unit, fixed)
+     - the netlist of the shared unit at 53% starting utilization, written
+       into flow/det_tile/floorplan_outline.tcl as fixed numbers
+     - 203.904 x 157.410 um die, 32,097 um2 (goal 36,700)
    * - Partition pins
-     - 387 on a 112 um edge
-     - 0.29 um per pin, on M4 and M6
+     - 387 over 130 um of the 157.4 um spine-side edge (the LEF of
+       partition run 5)
+     - 0.34 um per pin, on M4
    * - M6 tracks over the inner SRAM
      - about 530 nets of the outer SRAMs
      - half of 84 um
    * - Top outline
      - two partitions and the spine wide, the band and the leg tall
-     - 464.0 x 705.5 um with the built partition, notch 23.5%
+     - 436.752 x 655.830 um bounding box with the fixed partition outline,
+       286,435 um2 (goal 325,300), notch 23.1%; the revised port budgets
+       are checked on it by the final flat run (doc/budgets.rst)
 
 Size and NUM_ENGINES
 --------------------
