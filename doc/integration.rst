@@ -265,7 +265,13 @@ What the top must meet, in every copy, mode and corner:
 (0 in ``func``, 1 in ``shift``), so their figures matter only where the flow
 leaves them free. ``scan_in`` and ``scan_out`` get 60% in ``shift`` because a
 chain between two partitions passes the top's lockup latch, which opens at
-the half cycle. The partition was closed with a ``BUFx4_ASAP7_75t_R`` on every
+the half cycle. In ``func`` a partition's ``scan_in`` is never read, so the
+top leaves the setup of its scan links (``scan_entry*``, and the lockup
+latches between partitions, on both sides) to ``shift``, and keeps their hold
+(constraints/mimo_detector_func.sdc); ``make own-checks`` fails the top's
+netlist if any of those registers or latches drives anything but a
+partition's ``scan_in``. A chip that reuses the partition must keep its
+``scan_in`` so, or meet the ``func`` scan rows above. The partition was closed with a ``BUFx4_ASAP7_75t_R`` on every
 input (``clk`` too) and 10 fF on every output. The timing views carry the
 pins' own capacitance, so the top is timed with its real drivers and loads.
 ``make flat-timing`` checks every port of every copy against this table and
