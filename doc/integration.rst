@@ -10,13 +10,10 @@ every output leaves one, so the top meets the partition only through port
 budgets, one clock pin, a synchronous reset, eight scan chains and the M6
 supply pins.
 
-Two partition runs appear below. The shared-multiplier partition (the current
-RTL, with the shared-multiplier LLR unit) has been placed in build/det_tile
-but not yet routed, so its outline, pins, grid and scan chains are given from
-its databases and logs. Its clock insertion delay is known only once it is
-routed, so the clock figures are from the previous routed partition, det_tile
-run 4 after its second ECO round (RTL of a497d78, before the shared-multiplier
-LLR unit). The new partition's views will replace them.
+The figures below come from partition run 5 (the shared-multiplier LLR unit,
+routed, with two ECO rounds and its SLVT swap) and its final views, and from
+top run 12, which assembles four copies of it; earlier runs are named where
+a figure comes from one of them.
 
 Outline
 -------
@@ -339,10 +336,11 @@ flow/mimo_detector/cts_post.tcl then balances the taps at SS:
   its registers came out 46 ps ahead of the partitions' in flat timing at SS
   (614 against 660 ps).
 
-In run 9 of the top the target was 685.3 ps, set by the far pair, and every
-tap ended within 14 ps of it. Its final report gives the partitions' ``clk``
-pins at 383 to 388 ps and the spine registers beside the near and far pairs at
-672 and 659 ps (SS, late). Only SS is balanced, and the two levels do not
+In run 12 of the top the target was 649.4 ps, set by the far pair's
+partitions, and every tap ended within 12 ps of it (642.6 to 660.7 ps). Its
+final report gives the partitions' ``clk`` pins at 343 to 363 ps and their
+registers at 670 to 690 ps, and the spine registers beside the near and far
+pairs at 661.1 and 638.7 ps (SS, late; run 9: 383 to 388, 672 and 659 ps). Only SS is balanced, and the two levels do not
 scale alike: in run 4 of the top the top's registers arrived 35 to 50 ps
 before the partitions' at FF. The input minimum of -50 ps covers that.
 
@@ -430,8 +428,9 @@ The top's grid in flow/mimo_detector/pdn.tcl currently does this with M7
 straps 0.544 um wide in VSS and VDD pairs every 10.8 um over each copy, one
 pair 0.34 um either side of the copy's vertical centre line, V6 cuts at a
 0.078 um pitch (the deck's cut spacing rules out the default arrays), and a
-main mesh of 1.6 um M8 and M9 straps every 5.4 um for each net. That grid is
-being reworked, and these figures will change with it.
+main mesh of 1.6 um M8 and M9 straps every 5.4 um for each net. This is the
+grid of top runs 11 and 12, derived from the partitions' current in
+doc/plan.rst (Power grid of the top).
 
 The static drop limit of 3% is shared between the levels, since their drops
 add. Each copy's power is drawn at its M6 supply pins in the top's analysis.
@@ -445,13 +444,15 @@ add. Each copy's power is drawn at its M6 supply pins in the top's analysis.
      - Run
    * - Partition, fed at its M6 pins
      - 1%
-     - 0.72% VDD and 0.70% VSS, at 61.27 mW (TT) with four SRAMs at 1.5 mW each
-     - det_tile run 4, second ECO round
+     - 0.37% VDD and 0.55% VSS, at 61.03 mW (TT) with four SRAMs at 1.5 mW each
+     - det_tile run 5, sign-off
    * - Top, fed at the M9 bumps over the L
      - 2%
-     - 11.6% VDD, 8.3% VSS, with the M8 and M9 mesh of 1.6 um straps at
-       21.6 um
-     - mimo_detector run 9
+     - within 2% in the sign-off's ir check at 27 VDD and 28 VSS bumps; the
+       flow's analysis with the partitions' current 8.7 mV VDD (1.25%) and
+       10.4 mV VSS (1.49%); run 9,
+       before the grid was derived from the current: 11.6% VDD, 8.3% VSS
+     - mimo_detector run 12
 
 Scan
 ----
@@ -533,7 +534,7 @@ top's cannot break shift hold.
      - beside the first flop of the top's segment
    * - Top's own segment
      - spine flops, then the leg's
-     - 524 in run 9 of the top
+     - 524 in runs 9 to 12 of the top
      - ends at ``scan_out[k]`` on the leg's west edge
 
 A chain holds 4 x 999 = 3,996 partition flops plus the entry register and the
@@ -625,7 +626,7 @@ least one cycle after each transfer, so the port gives at most one word every
 directions. flow/mimo_detector/pins.tcl puts the 147 pins on M4 at the notch
 edge (x = 235.008 um for the fixed outline), on every 8th track downwards from
 2 um below the band. In run 9 of the top they ran from just below 347.38 um
-down to 291.28 um.
+down to 291.28 um; the outline and pins.tcl are unchanged since.
 The partitions' own LLR ports never see ``llr_ready``. The top holds a free
 merge entry for every admitted tone, so a partition's ``llr_valid`` is never
 refused.
@@ -675,5 +676,8 @@ cts_post.tcl).
 
 ``make handoff-lef-check`` reads the abstract back against the routed
 partition, and ``make handoff-compare`` times the top on the partition's views
-against flat timing, port group by port group. None of the hand-off targets
-has run on the shared-multiplier partition, which is not yet routed.
+against flat timing, port group by port group. On partition run 5 and top
+run 12 the abstract passes its check, and the views read up to 55.5 ps more
+setup and 45.6 ps more hold slack at the partition's inputs than flat timing
+(runs/handoff_compare_run12.rst): a chip that times the partition on its
+views should keep that margin on inputs, or time the ports flat.

@@ -19,16 +19,16 @@ mimo_detector,bench_latency_cycles,42
 mimo_detector,bench_symbol_end_ns,14810.9
 mimo_detector,bench_symbol_start_ns,3708.01
 mimo_detector,bench_tone_rate_mtps,354.23
-mimo_detector,cell_area_um2,2704.09
+mimo_detector,cell_area_um2,2747
 mimo_detector,core_area_um2,281734
 mimo_detector,die_area_um2,286435
-mimo_detector,excepted_endpoints,348
-mimo_detector,exceptions,7
-mimo_detector,hold_slack_ns,-0.006073
+mimo_detector,excepted_endpoints,372
+mimo_detector,exceptions,8
+mimo_detector,hold_slack_ns,0.01027
 mimo_detector,max_delays_ns,0.941
 mimo_detector,period_ns,0.941
-mimo_detector,power_mw,252.456
-mimo_detector,setup_slack_ns,0.015972
+mimo_detector,power_mw,252.445
+mimo_detector,setup_slack_ns,0.028348
 mimo_detector,synth_cells,9824
-mimo_detector,timed_endpoints,18993
-mimo_detector,wire_length_um,290625
+mimo_detector,timed_endpoints,18969
+mimo_detector,wire_length_um,288394
