@@ -20,6 +20,8 @@ set_false_path -setup -from [get_cells {scan_entry* scan_lockup_tile*}]
 # The lockup latches between partitions feed nothing but the next partition's scan_in, so what reaches
 # their D pins in this mode is never seen either; their setup is left to the shift mode too. Run 11's
 # flat timing had u_tile1's scan_out[0] and [1] at 664.3 and 652.3 ps of the 650 ps func budget, as the
-# latch they feed borrows from its transparent phase. flow/check_scan_links.py fails the final netlist
-# if any link register or latch gets another load.
+# latch they feed borrows from its transparent phase. Proof: flow/check_scan_links.py (make own-checks)
+# shows that each of these latches drives only the next partition's scan_in, and the partition's
+# equivalence check at scan_en 0, against RTL in which scan_in is unread, shows that the partition
+# never reads it in this mode.
 set_false_path -setup -to [get_pins {scan_lockup_tile*/D}]

@@ -217,9 +217,9 @@ needed a change of the RTL.
        Scaled the same way, the subsystem as placed is about 430,000 cells.
      - low
      - Sizes and margins gives both counts with their basis: 341,839
-       counted by the sign-off over both levels, about 429,000 routed
+       counted by the sign-off over both levels, about 430,000 routed
        instances without taps, fill and decap.
-     - plan text, from partition run 5 and top run 11
+     - plan text, from partition run 5 and top run 12
    * - T3
      - After a 234-tone symbol at one tone every 3 cycles, the next symbol's
        first tone waits up to 9 cycles for tile 0 before it is accepted

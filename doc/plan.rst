@@ -818,9 +818,10 @@ Sizes and margins
        included, without taps, fill and decap
      - 83,120 counted; 103,562 routed
    * - Subsystem cells (built)
-     - the sign-off's count over both levels (top run 11); and 4 x 103,562
-       + 15,205 routed instances of top run 11, counted the same way
-     - 341,839 counted; about 429,000 routed
+     - the sign-off's count over both levels (top runs 11 and 12); and
+       4 x 103,562 + 15,792 routed instances of top run 12, counted the
+       same way
+     - 341,839 counted; about 430,000 routed
    * - Partition area (first plan)
      - 25,000 cells x 0.12 um2 + 4 x 1404 um2, at 53%
      - about 16,300 um2

@@ -126,7 +126,7 @@ and extracted parasitics. DRC is not counted before routing.
      - not run
      - 15,853 cells in the leg and spine rows
      - mimo_detector_run10.rst
-   * - det_tile 5 (shared-multiplier LLR unit, RTL of c9dfabc)
+   * - det_tile 5 (shared-multiplier LLR unit, netlist from the RTL of 2272a2d)
      - GDS, two ECO rounds, SLVT swap, full sign-off
      - +2.7
      - 0
@@ -144,3 +144,21 @@ and extracted parasitics. DRC is not counted before routing.
      - 0 (router), sign-off drc pass
      - 436.8 x 655.8 um die
      - mimo_detector_run11.rst
+   * - mimo_detector 12 (final views of det_tile 5, commit 1d85961)
+     - GDS, ECO, full sign-off: SIGNOFF PASS after the pending rows
+     - +28.3
+     - 0
+     - +10.3
+     - 0
+     - 0 (router), sign-off drc pass
+     - 436.8 x 655.8 um die, 15,792 cells routed
+     - mimo_detector_run12.rst, handoff_compare_run12.rst
+   * - det_tile rebuild from the RTL of c9dfabc (commit 9d279fe)
+     - global route
+     - -3.0 (flow)
+     - not read
+     - +10.0 (flow, after the tree)
+     - 0
+     - not run
+     - 203.9 x 157.4 um die, same outline
+     - this table (run 5's netlist at the same stage: -13.9 ps)

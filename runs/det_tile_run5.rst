@@ -154,3 +154,17 @@ it, so the top's timing on them stands.
 ``signoff run signoff/det_tile.toml -j 5 --record`` on the result, with its
 pending row removed: SIGNOFF PASS, 28 checks, setup +2.7 ps and hold
 +10.0 ps at every mode and corner.
+
+Release bars
+------------
+
+``signoff run signoff/det_tile.toml -j 6 --release`` on the same database at
+commit 1a18221: SIGNOFF PASS, 29 checks (the record's 18 figures among them),
+setup +2.7 ps, hold +10.0 ps.
+
+Run 5's netlist was synthesized from the RTL of 2272a2d, before the rewrite
+of c9dfabc (each rewritten module proved equivalent); the sign-off's rtl and
+equiv checks pass it against the RTL of this commit. Synthesis of the
+rewritten RTL gives a different netlist, which a clean build would take
+through layout: the same flow took it through global route at 8 threads with
+the clock at -3.0 ps there, against -13.9 ps for run 5's netlist.

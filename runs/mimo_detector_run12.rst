@@ -89,4 +89,45 @@ final partition GDS in four copies. Flat timing with partition run 5: PASS
 Sign-off
 --------
 
-SIGNOFF_RESULT
+``signoff run signoff/mimo_detector.toml -j 8 --record`` (49 minutes, most of
+them in drc) at commit 1d85961 plus documents, with each partition timed by its
+Liberty views: 28 checks pass, among them drc, lvs, routing, equiv, rtl,
+gatesim, crossings, electrical, ir, power, levels and the three goals (bench
+rate and latency, die area 286,435 um2). slack failed only on its pending row
+from run 11, under which nothing failed any more; the row was removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 11
+     - Run 12
+   * - Setup, worst over modes and corners
+     - +16.0 ps
+     - +28.3 ps
+   * - Hold
+     - -0.16 ps (SS), -6.1 ps (TT), -4.0 ps (FF)
+     - +10.3 ps
+   * - Power at TT
+     - 252.5 mW
+     - 252.4 mW
+   * - Top cells routed
+     - 15,205
+     - 15,792 (983 hold buffers at the tree, against 559)
+
+The sign-off's exceptions check notes the new ``func`` false path to the
+lockup latches' D pins as not proved by itself. Its proof is the project's:
+flow/check_scan_links.py (``make own-checks``) shows that each latch drives
+only the next partition's ``scan_in``, and the partition's equivalence check
+at ``scan_en`` 0, against RTL in which ``scan_in`` is unread, shows that the
+partition never reads it in that mode.
+
+Release bars
+------------
+
+``signoff run signoff/mimo_detector.toml -j 8 --release`` at commit 1a18221
+plus documents, after the partition's own release run had passed: SIGNOFF
+PASS, 30 checks, the record's 19 figures and levels among them (341,839 cells
+over both levels). A first attempt, run beside the partition's release run,
+was stopped by the machine's memory limit (a 16 GB process of the top's run)
+and gave no verdict; the top's run alone took 53 minutes.
