@@ -89,7 +89,9 @@ Closed in this state:
 - `make handoff` on the final databases, the LEF read back (LEF CHECK PASS)
   and the view timing compared with flat timing (runs/handoff_compare_run12.rst).
 - Own checks on the final databases: 53 of 53 items.
-- CI in four lanes side by side: the CI run on landing commit 9d279fe took
+- CI in four lanes side by side: `.ci/run` in a clean clone of commit
+  1aad3b6 with an empty HOME passed all 19 steps in 883 s (14 min 43 s,
+  against the 20-minute aim); the CI run on landing commit 9d279fe took
   876 s.
 
 RTL freeze: the RTL of commit 4657c0f is frozen. Later RTL changes, each with
