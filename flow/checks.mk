@@ -100,4 +100,13 @@ own-checks-bad:
 	$(OWN_SUMMARY) $(OWN_BAD)/unfinished.log > $(OWN_BAD)/summary_unfinished.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL  unfinished: did not finish, verdict missing" $(OWN_BAD)/summary_unfinished.log
 	$(MAKE) --no-print-directory check-floorplan-bad MIMO_DETECTOR_BUILD=$(OWN_BAD)
+	python3 flow/det_tile/views_same.py tests/cases/views_same/early tests/cases/views_same/final \
+	  > $(OWN_BAD)/views_same.log 2>&1; test $$? -eq 1
+	@for line in "FAIL  abstract: 1 lines differ, first at line 6" \
+	    "FAIL  FF max clock tree path: 260.0 before, 264.5 after (+4.5 ps, limit 3)" "VIEWS FAIL (2 failed)"; do \
+	  grep -qxF -- "$$line" $(OWN_BAD)/views_same.log || { echo "views case: no line '$$line'"; exit 1; }; \
+	done
+	python3 flow/det_tile/views_same.py tests/cases/views_same/early $(OWN_BAD)/missing \
+	  > $(OWN_BAD)/views_same_missing.log 2>&1; test $$? -eq 2
+	grep -q "^FAIL  unreadable view: .*No such file" $(OWN_BAD)/views_same_missing.log
 	@echo "own-checks-bad: every bad case failed as intended"

@@ -40,7 +40,8 @@ DET_TILE_LEFS = $(DET_TILE_LEF)/asap7_tech_1x_201209.lef \
 
 .PHONY: det_tile-synth det_tile-floorplan det_tile-place det_tile-congestion \
 	det_tile-abstract det_tile-images det_tile-early det_tile-ci det_tile-checks \
-	det_tile-cts det_tile-grt det_tile-route det_tile-gds det_tile-eco det_tile-eco2 det_tile-eco-vt det_tile-views
+	det_tile-cts det_tile-grt det_tile-route det_tile-gds det_tile-eco det_tile-eco2 det_tile-eco-vt det_tile-views \
+	det_tile-views-early det_tile-views-same
 
 # SYNTHESIS
 det_tile-synth:
@@ -69,9 +70,15 @@ det_tile-grt:
 det_tile-route:
 	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) route
 
+# The routed partition is kept as 6_final_routed, before any ECO round writes 6_final again, so that
+# the top can start on its views while the rounds run.
 det_tile-gds:
 	rm -f $(DET_TILE_RESULTS)/*_pre_eco.* $(DET_TILE_RESULTS)/*_eco1.* $(DET_TILE_RESULTS)/*_eco2.*
+	rm -f $(DET_TILE_RESULTS)/6_final_routed.*
 	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) finish
+	for kind in odb spef gds; do \
+	  cp $(DET_TILE_RESULTS)/6_final.$$kind $(DET_TILE_RESULTS)/6_final_routed.$$kind || exit 1; \
+	done
 
 # ECO ON THE ROUTED PARTITION
 # Each round keeps the database it starts from, with its SDC and SPEF, under a stem of its own, so a
@@ -146,6 +153,21 @@ det_tile-abstract:
 det_tile-views:
 	$(MAKE) --no-print-directory det_tile-abstract DET_TILE_VIEW_ODB=$(DET_TILE_RESULTS)/6_final.odb \
 	  DET_TILE_VIEW_SPEF=$(DET_TILE_RESULTS)/6_final.spef
+
+# Views of the routed partition before its ECO rounds, in a build folder of their own. The top's flow
+# runs on them up to its GDS while the rounds run, and its ECO, GDS merge and sign-off take the final
+# views. The rounds add and resize cells but leave the clock tree, the pins and the abstract's layers
+# as they are, so the top's tree is balanced to the same insertion delay; det_tile-views-same compares
+# the two abstracts and the views' clock tree paths.
+DET_TILE_EARLY = $(BUILD)/det_tile_early
+
+det_tile-views-early:
+	$(MAKE) --no-print-directory det_tile-abstract DET_TILE_BUILD=$(DET_TILE_EARLY) \
+	  DET_TILE_RESULTS=$(DET_TILE_RESULTS) DET_TILE_VIEW_ODB=$(DET_TILE_RESULTS)/6_final_routed.odb \
+	  DET_TILE_VIEW_SPEF=$(DET_TILE_RESULTS)/6_final_routed.spef
+
+det_tile-views-same:
+	python3 flow/det_tile/views_same.py $(DET_TILE_EARLY)/views $(DET_TILE_VIEWS)
 
 # CHECKS
 det_tile-early:

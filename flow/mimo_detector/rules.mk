@@ -55,19 +55,31 @@ mimo_detector-gds: mimo_detector-views
 	$(MAKE) --no-print-directory mimo_detector-check-gds
 
 # ECO ON THE ROUTED TOP
-# The same script as the partition's rounds, from the router's result kept as 6_1_fill_pre_eco. Its
-# repairs are spread through the merge, so every net is routed again from its guides (see flow/eco.tcl).
-# It reads the parasitics before the SDC, so that the port budgets' reference register is picked with
+# The same script as the partition's rounds, from the router's result kept as 6_1_fill_pre_eco. It
+# reads the parasitics before the SDC, so that the port budgets' reference register is picked with
 # them: run 11's round did not, and missed hold by 6.1 ps at typical on the factor inputs.
+# The round first routes only the nets it changed. Run 9's did so and stopped in detailed route with
+# DRT-1231 on an old wire end at a merge flop's SE pin, so a round that fails is run again from the
+# same start with every signal net routed again from its kept guides (runs 11 and 12 did only that,
+# 45 minutes of detailed route at 8 threads). The log of the round that wrote the result is checked.
 mimo_detector-eco: mimo_detector-views
 	test -e $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_eco.odb || { \
 	  cp $(MIMO_DETECTOR_RESULTS)/6_1_fill.odb $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_eco.odb && \
 	  cp $(MIMO_DETECTOR_RESULTS)/6_1_fill.sdc $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_eco.sdc && \
 	  cp $(MIMO_DETECTOR_RESULTS)/6_final.spef $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_eco.spef; }
-	$(MIMO_DETECTOR_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_INPUT=6_1_fill_pre_eco ECO_SPEF=6_1_fill_pre_eco.spef ECO_SETUP_MARGIN=5 ECO_SDC=constraints/mimo_detector.sdc \
-	  ECO_REROUTE=all ECO_PARASITICS_FIRST=1
-	! grep -n "^\[ERROR" $(MIMO_DETECTOR_BUILD)/logs/6_0_eco.log
+	rm -f $(MIMO_DETECTOR_BUILD)/logs/6_0_eco.log $(MIMO_DETECTOR_BUILD)/logs/6_0_eco_all.log
+	if $(MIMO_DETECTOR_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_INPUT=6_1_fill_pre_eco ECO_SPEF=6_1_fill_pre_eco.spef ECO_SETUP_MARGIN=5 \
+	    ECO_SDC=constraints/mimo_detector.sdc ECO_REROUTE=touched ECO_PARASITICS_FIRST=1 && \
+	  ! grep -n "^\[ERROR" $(MIMO_DETECTOR_BUILD)/logs/6_0_eco.log; then \
+	  echo "ECO: routed the changed nets only"; \
+	else \
+	  echo "ECO: the changed nets alone did not route; every net is routed again"; \
+	  $(MIMO_DETECTOR_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_all \
+	    ECO_INPUT=6_1_fill_pre_eco ECO_SPEF=6_1_fill_pre_eco.spef ECO_SETUP_MARGIN=5 \
+	    ECO_SDC=constraints/mimo_detector.sdc ECO_REROUTE=all ECO_PARASITICS_FIRST=1 && \
+	  ! grep -n "^\[ERROR" $(MIMO_DETECTOR_BUILD)/logs/6_0_eco_all.log; \
+	fi
 	test $(MIMO_DETECTOR_RESULTS)/6_1_fill.odb -nt $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_eco.odb
 	$(MIMO_DETECTOR_ORFS) do-6_report do-gds
 	$(MAKE) --no-print-directory mimo_detector-check-gds
