@@ -13,8 +13,8 @@ set dbu [$block getDbUnitsPerMicron]
 # EXTRACTED PARASITICS AND BUDGETS AT THE TREE
 # The SDC sets the port budgets against the register nearest the mean clock arrival. Read before the
 # parasitics, it picked the top's reference from arrivals without wires, one 16.6 ps early at the typical
-# corner (run 11). ECO_PARASITICS_FIRST = 1 reads them first; the partition's rounds keep the order they
-# were closed with, so that its closed database rebuilds as it was signed off.
+# corner (run 11). ECO_PARASITICS_FIRST = 1 reads them first, as both levels' rounds do since partition
+# run 5 and top run 12.
 proc read_parasitics {} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)

@@ -5,12 +5,13 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # EXTRACTED PARASITICS AND BUDGETS AT THE TREE
-set ::clock_tree_built 1
-source $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
+# The parasitics come first, so that the port budgets count from the register the sign-off picks.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 }
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -81,8 +81,10 @@ det_tile-gds:
 	done
 
 # ECO ON THE ROUTED PARTITION
-# Each round keeps the database it starts from, with its SDC and SPEF, under a stem of its own, so a
-# round always starts from the same result. It writes 6_1_fill.odb again, and the final report and the
+# Each round reads the extracted parasitics before the SDC, so that the port budgets count from the
+# register that the sign-off picks (run 5's rounds read them after). Each round keeps the database it
+# starts from, with its SDC and SPEF, under a stem of its own, so a round always starts from the same
+# result. It writes 6_1_fill.odb again, and the final report and the
 # GDS follow from it. $(1) is the stem, $(2) the log, $(3) the setup margin in ps.
 define det-tile-eco-round
 	test -e $(DET_TILE_RESULTS)/$(1).odb || { \
@@ -90,7 +92,8 @@ define det-tile-eco-round
 	  cp $(DET_TILE_RESULTS)/6_1_fill.sdc $(DET_TILE_RESULTS)/$(1).sdc && \
 	  cp $(DET_TILE_RESULTS)/6_final.spef $(DET_TILE_RESULTS)/$(1).spef; }
 	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=$(2) \
-	  ECO_INPUT=$(1) ECO_SPEF=$(1).spef ECO_SETUP_MARGIN=$(3) ECO_SDC=constraints/det_tile.sdc
+	  ECO_INPUT=$(1) ECO_SPEF=$(1).spef ECO_SETUP_MARGIN=$(3) ECO_SDC=constraints/det_tile.sdc \
+	  ECO_PARASITICS_FIRST=1
 	! grep -n "^\[ERROR" $(DET_TILE_LOGS)/$(2).log
 	test $(DET_TILE_RESULTS)/6_1_fill.odb -nt $(DET_TILE_RESULTS)/$(1).odb
 	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) do-6_report do-gds
