@@ -7,6 +7,7 @@ import zlib
 from collections import namedtuple
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import booth_faults
 import detector as det
 
 GRID_SCALE = 10.0  # sample units per lattice unit at unit gain, keeps 4096-QAM peaks inside 12 bits
@@ -424,6 +425,15 @@ def case_isolated(case):
         case.config(6, 6, llr_scale, noise_scale)
         case.tone_word(word, i == 0)
 
+    # Booth rows 0 to 5 of every lane on rounding ties, each tone once per tile
+    tones = [tone for tone in BOOTH_TIE_TONES for _ in range(det.TILES)]
+    case.load([Channel(None, det.pack_factor(det.Factor(IDENTITY_QH, r00, r11, 0, 0)), (1.0, 1.0), None)
+               for _, _, r00, _, _, r11, _, _ in tones])
+    for i, (llr_scale, noise_scale, _, y0re, y0im, _, y1re, y1im) in enumerate(tones):
+        case.config(6, 6, llr_scale, noise_scale)
+        case.tone_word(det.pack_observation(y0re, y0im, y1re, y1im), i == 0)
+    check_booth_rows(case)
+
 
 def lower_limit_tone(case, channel, field):
     """Observation and scales at which an LLR field of 4096-QAM rounds to -32 before saturation."""
@@ -488,6 +498,35 @@ def row_seven_tone(case, channel):
                 llr_scale, noise_scale = ROW_SEVEN_SCALES[scale]
                 return word, llr_scale, noise_scale
     raise det.CaseError("no tone in which Booth row 7 decides a field of every lane")
+
+
+IDENTITY_QH = (((256, 0), (0, 0)), ((0, 0), (256, 0)))
+
+# LLR scale, noise scale, r00, y0re, y0im, r11, y1re, y1im of 4096-QAM tones with identity Q^H and r01 = 0.
+# A fault in bit j of a lane's Booth row moves the product by 2^j, so the low rows show only at or next to
+# an exact rounding tie. The nine tones come from a greedy search over the diagonals, samples and scales of
+# such tones, and check_booth_rows confirms them whenever the case is written.
+BOOTH_TIE_TONES = (
+    (1, 108, 2175, 39, 39, 626, -826, -53),
+    (1, 42, 4089, -1980, -1341, 4089, -1980, -1341),
+    (16, 172, 515, -466, -402, 519, -405, -438),
+    (1, 193, 569, -196, 55, 584, 54, 54),
+    (1, 3, 1182, -1495, -806, 2407, -1349, -1951),
+    (1, 139, 1075, -1072, -870, 1067, -1064, -64),
+    (1, 2, 4088, -957, -1853, 4082, -1850, -700),
+    (1, 47, 3889, -1033, -60, 0, 0, 0),
+    (1, 2, 4085, -830, 0, 0, 0, 0),
+)
+
+
+def check_booth_rows(case):
+    """Fail unless every stuck-at fault of Booth rows 0 to 5 in every lane of every tile changes a word."""
+    tones = [booth_faults.Tone(result, accepted.tile) for accepted, result, _ in case.tones]
+    unseen = booth_faults.unseen_faults(tones, booth_faults.fault_list(range(6)))
+    if unseen:
+        tile, lane, (row, bit, value) = unseen[0]
+        raise det.CaseError("%d Booth row faults unseen, the first in tile %d lane %d row %d bit %d stuck at %d"
+                            % (len(unseen), tile, lane, row, bit, value))
 
 
 def extreme_factor(rng, j):
