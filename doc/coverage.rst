@@ -167,12 +167,171 @@ difference has bit 1 set, the fault takes 2^15 off the product, so a field
 whose product rounds up rounds down instead. A copy of the current RTL with
 this fault in lane 0 of tile 3 passed all twelve runs.
 
-The ``isolated`` case now ends with a symbol of four 4096-QAM tones, one per
+The ``isolated`` case then has a symbol of four 4096-QAM tones, one per
 tile, at scales from 2^13 to 3 x 2^13 - 1, where digit 7 is +1. Each tone's
 observation and scales are chosen so that every one of the six lanes has a
 field whose difference has bit 1 set and whose product rounds up. With the
 faulty copy the ``isolated`` run now fails at the fourth tone (field 8 is 8
 instead of 9), and copies with the fault in lane 5 of tile 3 and in lane 3
-of tile 0 fail as well. The unchanged RTL passes. The same fault in rows 0
-to 2 moves the product by at most 32 of the 65536 of one LLR step, so only a
-tone close to a rounding tie shows it. No such mutant is in the draws above.
+of tile 0 fail as well. The unchanged RTL passes.
+
+Booth rows 0 to 5
+~~~~~~~~~~~~~~~~~
+
+A fault in bit j of a lane's Booth row moves the product by 2^j of the 65536
+of one LLR step, so a fault in the low rows shows only in a tone whose
+product lies within 2^j of a rounding tie, and bit 0 of row 0 needs an exact
+tie. We count these faults with ``python3 model/booth_faults.py``. The probe
+forms each lane's nine rows, the compressor tree and the rounding as
+``llr_unit`` does. For every tone of the cases it checks that the rows add up
+to the product and that the fields equal the model's, and then it sticks
+each row bit at 0 and at 1 in turn, in each of the six lanes of each tile. A
+fault counts as seen when a tone on its own tile changes a field of the
+word.
+
+The fault list holds every row bit that is not tied to zero:
+
+- bits 2k to 22 of row k, for rows 0 to 7
+- in row 8, the digit's bits 16 to 22, the rounding constant at bit 15 and
+  the negation increments at the even bits 0 to 14
+
+Each site is stuck at 0 and at 1 in each of the 24 lane copies, which gives
+5184 faults in rows 0 to 5 and 6912 in all. The earlier count of 204 of 576
+came from another lane model, whose fault list is not in the repository.
+
+The ``isolated`` case now ends with a load and a symbol of 36 tones, nine
+tones each sent once to every tile. They use an identity Q^H and r01 = 0,
+so that the metric differences of each dimension follow from its own sample
+and diagonal. Their samples, diagonals and scales come from a greedy search
+over such tones that started from what the earlier tones of the case already
+show in every tile. The search itself is not kept, but ``make cases`` runs
+the probe on the case that it writes and fails if a fault of rows 0 to 5
+goes unseen.
+
+The table gives the unseen faults by row, from the probe of commit 0a941c8
+on the case files of 6b22615 and of 0a941c8. The ``isolated`` columns come
+from ``python3 model/booth_faults.py isolated`` and the others from
+``python3 model/booth_faults.py``, which reads every case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Faults
+     - ``isolated``, 6b22615
+     - ``isolated``, 0a941c8
+     - All cases, 6b22615
+     - All cases, 0a941c8
+   * - 0
+     - 1104
+     - 521
+     - 0
+     - 268
+     - 0
+   * - 1
+     - 1008
+     - 388
+     - 0
+     - 173
+     - 0
+   * - 2
+     - 912
+     - 312
+     - 0
+     - 79
+     - 0
+   * - 3
+     - 816
+     - 221
+     - 0
+     - 14
+     - 0
+   * - 4
+     - 720
+     - 127
+     - 0
+     - 17
+     - 0
+   * - 5
+     - 624
+     - 81
+     - 0
+     - 0
+     - 0
+   * - 6
+     - 528
+     - 33
+     - 31
+     - 0
+     - 0
+   * - 7
+     - 432
+     - 19
+     - 19
+     - 2
+     - 2
+   * - 8
+     - 768
+     - 462
+     - 213
+     - 271
+     - 120
+
+With ``--require 0-5`` the probe ends in ``PROBE FAIL: 1650 faults of rows 0
+to 5 unseen`` and exit status 1 on the old ``isolated`` case, and in ``PROBE
+PASS`` and exit status 0 on the new one.
+
+We then ran the bench on copies of the tree of 6b22615 (``git archive``),
+each with one line added to ``llr_unit`` after row 8 is formed, so that all
+four tiles carry the fault as a mutant of ``det_tile`` would. In the probe
+both faults were unseen by every case of 6b22615. The copies ran ``signoff
+run signoff/det_tile.toml -j 2 --only design,bench``, without the lock
+check, which a copy outside the checkout cannot run. The unchanged RTL ran
+``signoff run signoff/det_tile.toml -j 2 --only lock,design,bench`` in the
+checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Case files
+     - Bench
+   * - unchanged
+     - 6b22615
+     - all 12 runs pass
+   * - unchanged
+     - 0a941c8
+     - all 12 runs pass
+   * - lane 2, row 0 bit 0 stuck at 0
+     - 6b22615
+     - all 12 runs pass
+   * - lane 2, row 0 bit 0 stuck at 0
+     - 0a941c8
+     - ``isolated`` fails at tone 4 of the new symbol
+   * - lane 3, row 2 bit 4 stuck at 1
+     - 0a941c8
+     - ``isolated`` fails at tone 12 of the new symbol
+
+The first faulty copy reports::
+
+  tone 4 of its symbol (word 141 of segment 0, event 380), taken at cycle 27466, latency 42
+    field 10: expected -10 got -11
+    field 11: expected -10 got -11
+  BENCH FAIL
+
+With the unchanged RTL the ``isolated`` run now simulates 33 us instead of
+25 us, and it took 0.171 s of wall time against 0.166 s in the same sign-off
+run on 6b22615.
+
+Left open:
+
+- Rows 6 to 8 were not a target. Over all cases 2 faults of row 7 (bit 14
+  stuck at 0 in lane 2 of tile 2 and lane 5 of tile 3) and 120 of row 8
+  stay unseen. The 24 faults of row 8 bit 15 stuck at 1 cannot act, since
+  the rounding constant is always 1, and the digit bits 16 to 22 of row 8
+  act only at scales of 32768 and above. We have not looked into the rest.
+- The probe covers the rows, the tree and the rounding of a lane. Faults in
+  the difference stage, the digit copies and the capture chain are outside
+  its list.
+- Only the two faults above were run on the RTL. The mutant draws above
+  were not rerun on the new case.
