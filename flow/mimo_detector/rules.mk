@@ -19,7 +19,7 @@ MIMO_DETECTOR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: mimo_detector-views mimo_detector-synth mimo_detector-floorplan mimo_detector-place mimo_detector-run \
 	mimo_detector-cts mimo_detector-grt mimo_detector-route mimo_detector-gds mimo_detector-eco mimo_detector-gds-merge mimo_detector-check-gds \
-	mimo_detector-image mimo_detector-early mimo_detector-check-floorplan check-floorplan check-floorplan-bad
+	mimo_detector-image mimo_detector-small-image mimo_detector-early mimo_detector-check-floorplan check-floorplan check-floorplan-bad
 
 # The partition's views must exist before the top can start.
 mimo_detector-views:
@@ -108,6 +108,12 @@ mimo_detector-image:
 	  -rd lefs="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach flavour,R L,$(ASAP7_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(abspath $(DET_TILE_VIEWS))/det_tile.lef" \
 	  -rd out=$(MIMO_DETECTOR_BUILD)/placed.png
 	test -s $(MIMO_DETECTOR_BUILD)/placed.png
+
+# The README's picture of the routed top.
+mimo_detector-small-image:
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(MIMO_DETECTOR_RESULTS)/6_final.odb IMAGE_OUT=$(MIMO_DETECTOR_BUILD)/small.png \
+	  openroad -no_init -exit flow/mimo_detector/small_image.tcl
+	test -s $(MIMO_DETECTOR_BUILD)/small.png
 
 mimo_detector-early:
 	signoff run signoff/mimo_detector.toml -j $(THREADS) --early $(MIMO_DETECTOR_RESULTS)/3_place.odb \
