@@ -63,6 +63,9 @@ module rotation_unit (
   logic               low_carry [2];
   logic [3:0][3:0]    block_sum [2];
   logic [3:0]         block_carry [2];
+  logic               low_carry_next [2];
+  logic [3:0][3:0]    block_sum_next [2];
+  logic [3:0]         block_carry_next [2];
   logic signed [13:0] rotated [2];
   logic signed [13:0] first_re;
   logic signed [13:0] first_im;
@@ -227,11 +230,25 @@ module rotation_unit (
     end
   end
 
+  // PIPELINE REGISTERS
+  // Each part has registers of its own. Synthesis names the registers of an
+  // unpacked array after its first element, which the RTL comparison cannot pair.
+  logic [7:0][23:0]   partial_re;
+  logic [7:0][23:0]   partial_im;
+  logic               low_carry_re;
+  logic               low_carry_im;
+  logic [3:0][3:0]    block_sum_re;
+  logic [3:0][3:0]    block_sum_im;
+  logic [3:0]         block_carry_re;
+  logic [3:0]         block_carry_im;
+
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      partial[k] <= level2[k];
-    end
+    partial_re <= level2[0];
+    partial_im <= level2[1];
   end
+
+  assign partial[0] = partial_re;
+  assign partial[1] = partial_im;
 
   // STAGE B: TWO 4:2 LEVELS, BLOCK ADDS
   // Bits 23:8 are added in 4-bit blocks without carry in. The carry out of
@@ -244,14 +261,30 @@ module rotation_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int k = 0; k < 2; k++) begin
-      low_carry[k] <= 1'((9'(level4[k][0][7:0]) + 9'(level4[k][1][7:0])) >> 8);
+      low_carry_next[k] = 1'((9'(level4[k][0][7:0]) + 9'(level4[k][1][7:0])) >> 8);
       for (int b = 0; b < 4; b++) begin
-        {block_carry[k][b], block_sum[k][b]} <= 5'(level4[k][0][8 + 4*b +: 4]) + 5'(level4[k][1][8 + 4*b +: 4]);
+        {block_carry_next[k][b], block_sum_next[k][b]} = 5'(level4[k][0][8 + 4*b +: 4]) + 5'(level4[k][1][8 + 4*b +: 4]);
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    low_carry_re   <= low_carry_next[0];
+    low_carry_im   <= low_carry_next[1];
+    block_sum_re   <= block_sum_next[0];
+    block_sum_im   <= block_sum_next[1];
+    block_carry_re <= block_carry_next[0];
+    block_carry_im <= block_carry_next[1];
+  end
+
+  assign low_carry[0]   = low_carry_re;
+  assign low_carry[1]   = low_carry_im;
+  assign block_sum[0]   = block_sum_re;
+  assign block_sum[1]   = block_sum_im;
+  assign block_carry[0] = block_carry_re;
+  assign block_carry[1] = block_carry_im;
 
   // STAGE C: BLOCK CARRIES, SATURATION
   // With the bias the quotient is in range exactly when its bits 15:14 are
