@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
 # Sign-off build: both levels from their sources to GDS with their ECOs, the partition's views, the
-# sign-off at both levels with the release bars, flat timing, the hand-off views and the project's own
-# checks (make signoff).
+# sign-off at both levels, flat timing, the hand-off views and the project's own checks (make signoff).
 #
 # The partition runs alone to its routed GDS. Its ECO rounds then run beside the top's flow up to the
 # top's GDS, which takes the views of the routed partition before the rounds; the top's ECO takes the
@@ -10,7 +9,9 @@
 # lanes side by side stay within 15 cores and the memory (the partition's detailed route peaks near
 # 33 GB, the top's near 10 GB at 4 threads). Each step writes $BUILD/signoff_build/NAME.log and
 # NAME.status; a step whose input failed is not run and fails. The build fails at the end if any
-# step failed. Both sign-offs record their figures in runs/signoff.csv.
+# step failed. Both sign-offs record their figures in runs/signoff.csv. The sign-off refuses the release
+# bars in a run that records, since a release compares its figures with the record: commit the record,
+# then run 'signoff run --release' at both levels.
 set -u
 BUILD=${BUILD:-build}
 SOLO_THREADS=${SOLO_THREADS:-12}
@@ -19,7 +20,7 @@ TOP_EARLY_THREADS=${TOP_EARLY_THREADS:-4}
 TOP_THREADS=${TOP_THREADS:-8}
 SIGNOFF_TILE_CORES=${SIGNOFF_TILE_CORES:-4}
 SIGNOFF_TOP_CORES=${SIGNOFF_TOP_CORES:-12}
-SIGNOFF_ARGS=${SIGNOFF_ARGS:---release --record}
+SIGNOFF_ARGS=${SIGNOFF_ARGS:---record}
 OUT=$BUILD/signoff_build
 rm -rf "$OUT"
 mkdir -p "$OUT"
