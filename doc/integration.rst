@@ -10,10 +10,12 @@ every output leaves one, so the top meets the partition only through port
 budgets, one clock pin, a synchronous reset, eight scan chains and the M6
 supply pins.
 
-The figures below come from partition run 5 (the shared-multiplier LLR unit,
-routed, with two ECO rounds and its SLVT swap) and its final views, and from
-top run 12, which assembles four copies of it; earlier runs are named where
-a figure comes from one of them.
+The clock figures below come from release 1.0 (the partition and the top
+built by one ``make signoff`` run, runs/release_1.0.rst). The other figures
+come from partition run 5 (the shared-multiplier LLR unit, routed, with two
+ECO rounds and its SLVT swap) and its final views, and from top run 12, which
+assembles four copies of it; earlier runs are named where a figure comes
+from one of them.
 
 Outline
 -------
@@ -282,9 +284,10 @@ own insertion delay. ``write_timing_model`` puts that delay in the Liberty
 views as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
 ``clk``, written with ideal drivers and zero source latency, so they count
 from the pin (flow/det_tile/views.tcl). The figures below are from the
-views of det_tile run 5 after its second ECO round and its SLVT swap.
+final views of release 1.0's partition, after its two ECO rounds and its
+SLVT swap.
 
-.. list-table:: Insertion delay of the partition (det_tile run 5, views det_tile_SS.lib, det_tile_TT.lib, det_tile_FF.lib)
+.. list-table:: Insertion delay of the partition (release 1.0, views det_tile_SS.lib, det_tile_TT.lib, det_tile_FF.lib)
    :header-rows: 1
 
    * - Corner
@@ -293,25 +296,25 @@ views of det_tile run 5 after its second ECO round and its SLVT swap.
      - Midpoint
      - ``clk`` pin capacitance
    * - SS
-     - 244.9 ps
-     - 327.4 ps
-     - 286.1 ps
-     - 14.11 fF
+     - 237.3 ps
+     - 322.0 ps
+     - 279.7 ps
+     - 15.42 fF
    * - TT
-     - 187.1 ps
-     - 249.4 ps
-     - 218.2 ps
-     - 14.23 fF
+     - 181.6 ps
+     - 244.1 ps
+     - 212.9 ps
+     - 15.54 fF
    * - FF
-     - 153.5 ps
-     - 205.2 ps
-     - 179.4 ps
-     - 14.42 fF
+     - 148.9 ps
+     - 201.3 ps
+     - 175.1 ps
+     - 15.73 fF
 
 The registers are clocked on the rising edge, so the fall arcs (up to about
-21 ps later at SS) do not enter the balance. The same run's sign-off gives a mean
-arrival of 318 ps at SS with 67 ps of skew, timed with the SDC's driver on
-``clk``.
+21 ps later at SS) do not enter the balance. The same build's sign-off gives a mean
+arrival of 323 ps at SS with 71 ps of skew, timed with the SDC's driver on
+``clk``. Run 5's views gave 286.1 ps at SS for the midpoint.
 
 The top builds its own trunk (flow/mimo_detector/cts_pre.tcl). Buffers run
 from the ``clk`` pin along the leg to a hub below the spine root and up the
@@ -324,7 +327,11 @@ and those behind clock gates.
 flow/mimo_detector/cts_post.tcl then balances the taps at SS:
 
 - A partition's registers are taken at its ``clk`` pin arrival plus the
-  midpoint of the SS view's two arcs (286.1 ps with the views above).
+  midpoint of the SS view's two arcs (279.7 ps with the views above). In
+  ``make signoff`` the top's tree is built on the views of the routed
+  partition before its ECO rounds (280.3 ps in release 1.0), and
+  ``make det_tile-views-same`` fails if the final views' tree paths move by
+  more than 3 ps.
 - The target is the latest mean arrival over the taps, the partitions'
   registers included.
 - Each tap gets ``BUFx4_ASAP7_75t_L`` delay buffers after its tap buffer
@@ -336,7 +343,8 @@ flow/mimo_detector/cts_post.tcl then balances the taps at SS:
   its registers came out 46 ps ahead of the partitions' in flat timing at SS
   (614 against 660 ps).
 
-In run 12 of the top the target was 649.4 ps, set by the far pair's
+In release 1.0 the target was 646.3 ps and the taps ended at 635.3 to
+655.8 ps at SS. In run 12 of the top the target was 649.4 ps, set by the far pair's
 partitions, and every tap ended within 12 ps of it (642.6 to 660.7 ps). Its
 final report gives the partitions' ``clk`` pins at 343 to 363 ps and their
 registers at 670 to 690 ps, and the spine registers beside the near and far

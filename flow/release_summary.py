@@ -35,6 +35,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--levels", nargs="+", default=["det_tile", "mimo_detector"])
+    parser.add_argument("--reports", help="folder of LEVEL.json reports, in place of BUILD/signoff/LEVEL/report.json")
     args = parser.parse_args()
     build = Path(args.build)
     failed = 0
@@ -65,7 +66,8 @@ def main():
     rows = []
     for level in args.levels:
         try:
-            report = json.loads((build / "signoff" / level / "report.json").read_text())
+            path = Path(args.reports) / f"{level}.json" if args.reports else build / "signoff" / level / "report.json"
+            report = json.loads(path.read_text())
         except (OSError, ValueError) as error:
             print(f"{level}: unreadable report ({error})")
             failed += 1

@@ -162,3 +162,12 @@ and extracted parasitics. DRC is not counted before routing.
      - not run
      - 203.9 x 157.4 um die, same outline
      - this table (run 5's netlist at the same stage: -13.9 ps)
+   * - release 1.0: det_tile and mimo_detector from one ``make signoff`` run of 6b22615
+     - GDS, ECOs, full sign-off at both levels; partition fails rtl (register names), top fails levels
+     - +9.4 (det_tile), +66.0 (top)
+     - 0
+     - +9.8 (det_tile), +11.2 (top)
+     - 0
+     - 0 (router), sign-off drc pass
+     - 32,097 um2 partition, 84,524 cells; 286,435 um2 top
+     - release_1.0.rst

@@ -12,57 +12,60 @@ doc/budgets.rst, the notes for placing the partition in a chip in
 doc/integration.rst, and doc/design_review.rst keeps the review findings with
 the tests that cover them.
 
-![Routed top, run 12](runs/mimo_detector_small.png)
+![Routed top, release 1.0](runs/release_1.0_top_small.png)
 
-Both levels give SIGNOFF PASS: the partition `det_tile` (run 5, 28 checks)
-and the top `mimo_detector` (run 12, 28 checks, each partition timed by its
-views), and flat timing of both routed levels passes with every partition
-port inside its revised budget. Release 1.0 has not been made: the one-run
-build from a clean checkout is longer than a working session (see Release
-below).
+Release 1.0 is the layout that `make signoff` built in one run from a clean
+checkout of commit 6b22615, in 3 h 40 min. Its records and open items are on
+the branch `release-1.0` (commit 4085921), and runs/release_1.0.rst is its
+record. **Release 1.0 is not signed off.** The partition fails one sign-off
+check, rtl: synthesis named the registers of the rotation unit's unpacked
+arrays after their first element, so the comparison with the RTL pairs 176
+registers wrongly. The top fails only levels, which follows from it. Every
+other check passes at both levels, flat timing passes with every partition
+port inside its budget, and the final netlist equals its synthesized one and
+passes the bench. The RTL on main keeps those registers apart and its
+synthesized netlist passes rtl, but the layout has not been rebuilt from it.
 
 ## Targets and results
 
-The figures come from the sign-off runs recorded in runs/signoff.csv at
-commit 1a18221: partition run 5 after two ECO rounds and the SLVT swap of six
-registers (`signoff run signoff/det_tile.toml --record`, flow of c0df8b0,
-runs/det_tile_run5.rst) and top run 12 after its ECO (`signoff run
-signoff/mimo_detector.toml -j 8 --record`, flow of 1d85961,
-runs/mimo_detector_run12.rst). Flat timing (`make flat-timing`) read both
-routed levels with their extracted SPEF at that commit. Timing is at SS
-(0.63 V, 100 C) for setup and at every corner for hold, with 5% OCV, 28 ps
-setup and 8 ps hold uncertainty.
+The figures come from release 1.0: the sign-off runs `signoff run
+signoff/det_tile.toml -j 4 --record` and `signoff run
+signoff/mimo_detector.toml -j 12 --record` on the build of 6b22615, recorded
+in runs/signoff.csv at commit 4085921, and the build's own steps (flat
+timing, scan simulation, own checks). Timing is at SS (0.63 V, 100 C) for
+setup and at every corner for hold, with 5% OCV, 28 ps setup and 8 ps hold
+uncertainty.
 
-| Target | Goal | Measured | Run |
+| Target | Goal | Measured | Source |
 |---|---|---|---|
-| Clock, partition routed | slack >= 0, every mode and corner | setup +2.7 ps, hold +10.0 ps | runs/det_tile_run5.rst |
-| Clock, top routed | slack >= 0, every mode and corner | setup +28.3 ps, hold +10.3 ps | runs/mimo_detector_run12.rst |
-| Flat timing | slack >= 0, every port inside its revised budget | func SS +4.9 ps, hold +6.4 ps (func FF), shift met; every port inside, with 118.6 ps (max side) and 24.8 ps (min side) to spare | doc/budgets.rst |
+| Clock, partition routed | slack >= 0, every mode and corner | setup +9.4 ps, hold +9.8 ps (FF) | partition sign-off |
+| Clock, top routed | slack >= 0, every mode and corner | setup +66.0 ps, hold +11.2 ps (FF) | top sign-off |
+| Flat timing | slack >= 0, every port inside its revised budget | func SS +7.1 ps, hold +6.7 ps (func FF), shift met; every port inside, with 132.4 ps (max side) and 17.4 ps (min side) to spare | `make flat-timing` |
 | Throughput | >= 354 M tones/s | 354.23 M tones/s | bench run `workload` |
 | Latency | <= 48 cycles | 42 cycles, every run | all twelve bench runs |
-| Coverage | 90% of lines and branches | both levels pass the sign-off's coverage check | sign-off runs |
+| Coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.6% | sign-off's coverage check |
 | Mutants | 85% of 30, 70% of 20 control | partition 86.7% and 95%, top 90% and 95% | doc/coverage.rst |
-| Static IR drop, partition | <= 1% | 0.37% VDD, 0.55% VSS | runs/det_tile_run5.rst |
-| Static IR drop, top | <= 2% | passes the sign-off's ir check at 27 VDD and 28 VSS bumps; the flow's analysis with the partitions' current 1.25% VDD, 1.49% VSS | runs/mimo_detector_run12.rst |
-| Slew, capacitance | within Liberty and SDC limits | both levels pass the sign-off's electrical check | sign-off runs |
-| Power | | partition 61.03 mW, top 252.4 mW at TT on the workload | runs/signoff.csv |
-| Partition cells | 170,000 at most (twice a planned 85,000) | 83,120 at sign-off without buffers and ties, 90,082 at synthesis, 103,562 routed | runs/det_tile_run5.rst |
-| Partition outline | 36,700 um2 at most, 53% start | 203.904 x 157.410 um die (32,097 um2), fixed in flow/det_tile/floorplan_outline.tcl | runs/det_tile_run5.rst |
-| Top outline | 325,300 um2 at most | 436.752 x 655.830 um bounding box (286,435 um2), notch 23.1% | `make mimo_detector-check-floorplan` |
-| Spine, plain channel | about 20 um, <= 12 um | 24.6 um, 10.8 um | `make mimo_detector-check-floorplan` |
-| Pair registers | level with their pins | 740 of 740 within 20 um, worst 1.2 um | `make mimo_detector-check-floorplan` |
-| DRC, LVS | clean | both levels: sign-off drc, lvs and routing pass | sign-off runs |
+| Static IR drop, partition | <= 1% | 0.51% | partition sign-off |
+| Static IR drop, top | <= 2% | 1.59% at 27 VDD and 28 VSS bumps | top sign-off |
+| Slew, capacitance | within Liberty and SDC limits | both levels pass the electrical check | sign-off runs |
+| Power | | partition 61.15 mW, top 252.85 mW at TT on the workload | runs/signoff.csv |
+| Partition cells | 170,000 at most (twice a planned 85,000) | 84,524 at sign-off without buffers and ties, 91,728 at synthesis, 104,446 placed | partition sign-off |
+| Partition outline | 36,700 um2 at most, 53% start | 203.904 x 157.410 um die (32,097 um2), 60.1% used | partition sign-off |
+| Top outline | 325,300 um2 at most | 436.752 x 655.830 um bounding box (286,435 um2), 15,539 cells placed | top sign-off |
+| DRC, LVS | clean | both levels: drc, lvs and routing pass | sign-off runs |
+| RTL against layout | the final netlist matches the RTL | partition: FAIL on 176 registers' names (see Open); top: pass | sign-off's rtl check |
 | Scan | every chain shifts | 8 of 8 chains at both levels (999 flops a partition chain, 4,521 elements a top chain) | `make scan-sim-det_tile`, `scan-sim-mimo_detector` |
+| Release bars | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 28 checks pass, rtl open; top: SIGNOFF FAIL, levels open (see Release) | runs/release_1.0.rst |
 
 The subsystem is about 350,000 cells rather than the 112,000 first estimated:
 the partition measured 99,447 cells with `NUM_ENGINES` at its minimum of 2,
-and 83,120 once its LLR unit shares six multipliers over four cycles (the
-sign-off counts 341,839 over both levels; about 430,000 instances routed,
-without taps and fill). The design is neither padded nor cut.
+and 84,524 once its LLR unit shares six multipliers over four cycles (the
+sign-off counts 347,455 over both levels). The design is neither padded nor
+cut.
 
 ## Closed and open
 
-Closed in this state:
+Closed:
 
 - Specification, interfaces, review tables (findings T1 to T4 taken up by
   the plan's text), both budget tables with the revision's derivation and
@@ -72,74 +75,78 @@ Closed in this state:
   cycles), in a form that Icarus compiles; the four-state check runs on the
   RTL as written.
 - Self-checking bench of twelve runs at both levels; mutant draws at both
-  levels over their bars, each survivor accounted for in doc/coverage.rst
-  (the engine residual of -512 proved unreachable from the ports).
-- The partition from synthesis to GDS at a fixed outline with the revised
-  budgets, two scripted ECO rounds that reroute exactly the nets they change,
-  and an SLVT swap of six registers on the routed database: SIGNOFF PASS.
-- The top rebuilt on the partition's final views: grid derived from the
-  partitions' current, pair registers level with their pins, long spine
-  wires buffered before routing, scan segments within a clock domain, the
-  tree balanced on midway arrivals, the typical corner in every stage and
-  the port budgets' reference register picked as the sign-off picks it, and
-  its ECO routed clean as a stage of `make signoff`: SIGNOFF PASS.
-- Flat timing of both routed levels: PASS, every port of every copy inside
-  the revised budgets; the scan links between partitions are left to
-  `shift` in `func`, with a netlist check that they feed nothing else.
-- `make handoff` on the final databases, the LEF read back (LEF CHECK PASS)
-  and the view timing compared with flat timing (runs/handoff_compare_run12.rst).
-- Own checks on the final databases: 53 of 53 items.
-- CI in four lanes side by side: `.ci/run` in a clean clone of commit
-  1aad3b6 with an empty HOME passed all 19 steps in 883 s (14 min 43 s,
-  against the 20-minute aim); the CI run on landing commit 9d279fe took
-  876 s.
+  levels over their bars, each survivor accounted for in doc/coverage.rst.
+  After release 1.0 the `isolated` case gained tones that put Booth rows 0
+  to 5 of every LLR lane on rounding ties, so every stuck-at fault there is
+  seen (model/booth_faults.py; doc/coverage.rst).
+- `make signoff` builds both levels in one run in under four hours: the top
+  is built on the routed partition's views while the partition's ECO rounds
+  run, and its ECO takes the final views (the abstracts before and after the
+  rounds are compared and were equal, the clock tree paths within 0.8 ps).
+- Hand-off views from the release build (`make handoff`, LEF CHECK PASS),
+  integration notes and both budget tables.
+- Flat timing, scan simulation at both levels and the own checks (53 of 53)
+  on the release build.
+- CI: `.ci/run` passed in a clean clone of 1aad3b6 with an empty HOME (19
+  steps, 883 s). On this tree we ran its sign-off part (`--only
+  lock,design,bench,mutants,coverage` at both levels: pass, mutants 86.7%
+  and 95% in the partition, 90% and 95% at the top) and `make
+  own-checks-bad`, not the whole of `.ci/run`.
 
 RTL freeze: the RTL of commit 4657c0f is frozen. Later RTL changes, each with
 its reason: a497d78 (slot 0's valid as a constant; the sign-off's rtl check),
 9ad834b (shared spine buses; the top's global route of run 4), ec0e8b1 (scan
 entry registers and lockup latches in the RTL; the top's equiv check),
 74aee15 (an assertion that read_slang can elaborate; `make xcheck`),
-2272a2d (the LLR unit on six shared multipliers; the partition's size) and
+2272a2d (the LLR unit on six shared multipliers; the partition's size),
 c9dfabc (constructs that Icarus rejects rewritten, each module proved
-equivalent; the four-state check).
+equivalent; the four-state check) and 7d49c47 (the rotation unit's pipeline
+registers in variables of their own; the sign-off's rtl check on release
+1.0).
 
-Open:
+Open (signoff/pending):
 
-- Release 1.0 (below).
-- Partition run 5's netlist was synthesized from the RTL of 2272a2d, before
-  the rewrite of c9dfabc; the sign-off's rtl and equiv checks pass it against
-  the RTL of this commit. A clean build synthesizes the partition from the
-  rewritten RTL, which gives a different, equivalent netlist. That netlist
-  was taken through global route (setup -3.0 ps at that stage, against
-  -13.9 ps for run 5's) but not routed or signed off.
-- The partition's views read up to 55.5 ps more setup and 45.6 ps more hold
-  slack at its inputs than flat timing (runs/handoff_compare_run12.rst),
-  since they are characterized with an ideal input edge; flat timing stays
-  the reference for partition ports.
-- The partition's ECO rounds read their SDC before the parasitics, so their
-  port budgets count from a register picked without wires; they are left so
-  that the closed partition rebuilds as it was signed off (the top's round
-  reads the parasitics first).
-- Weakness: 204 of 576 single-bit faults in Booth rows 0 to 5 of the LLR
-  lanes go unseen by the bench in a lane model (none is in a mutant draw).
+- `det_tile:rtl`: release 1.0's partition fails the rtl check. Synthesis
+  flattens the rotation unit's unpacked register arrays into one vector
+  named after the first element (`partial[0][0..383]`, `low_carry[0][0..1]`),
+  so the comparison pairs 176 of 8,434 registers wrongly; the same failure
+  comes from the synthesized netlist alone. Commit 7d49c47 gives each part
+  its own registers; its synthesized netlist passes rtl (7 of 7), the bench
+  and the four-state check. The partition and the top must be built again
+  from it (`make signoff`, about four hours) and released as 1.1.
+- `mimo_detector:levels`: follows from `det_tile:rtl`.
+- The partition's views read more slack at its inputs than flat timing (in
+  release 1.0 up to 52.0 ps setup and 26.6 ps hold over a port group,
+  runs/handoff_compare_release_1.0.rst), since they are characterized with
+  an ideal input edge; flat timing stays the reference for partition ports.
+- Weakness: in the LLR lanes, 2 single-bit faults of Booth row 7 and 120 of
+  row 8 stay unseen by the bench in the lane probe (doc/coverage.rst).
 
 ## Release
 
-Release 1.0 needs `make signoff` once from a clean checkout with build/
-empty, then `signoff run --release` at both levels. By this state's stage
-times the one-run build takes about 6.4 hours on its critical path (the
-partition from synthesis to its views 3.6 h, the top to its ECO 2.0 h, the
-top's sign-off 0.8 h; the partition's sign-off, flat timing, hand-off and
-own checks run beside them), and the release runs another 50 minutes, more
-than a working session holds. It has not been run. The release bars were
-run instead on the stage-by-stage databases of partition run 5 and top run
-12, at commit 1a18221 with these documents: `signoff run
-signoff/det_tile.toml --release` SIGNOFF PASS (29 checks) and `signoff run
-signoff/mimo_detector.toml --release` SIGNOFF PASS (30 checks), records in
-runs/det_tile_run5.rst and runs/mimo_detector_run12.rst. They do not stand
-for release 1.0: partition run 5's netlist comes from the RTL before the
-rewrite of c9dfabc (see Open), so a clean build would lay out a different,
-equivalent netlist.
+Release 1.0 was made as the plan for it asks: `make signoff` once from a
+clean checkout with build/ empty, then `signoff run --release` at both
+levels. The build ran from 01:18 to 04:59 UTC. Its two sign-off steps stopped
+at once, since the script asked the sign-off to record and apply the release
+bars in one run, which it refuses; we fixed the script and ran both steps as
+it now runs them, on the same build. The records and the pending list were
+committed on `release-1.0` and the release bars run there:
+
+- `signoff run signoff/det_tile.toml -j 4 --release` (05:10 to 05:45):
+  SIGNOFF FAIL, 28 checks pass (the record check among them), rtl fails
+  with its pending row shown as open.
+- `signoff run signoff/mimo_detector.toml -j 8 --release` (05:10 to 06:05),
+  run beside the partition's: SIGNOFF FAIL on levels and record. That run
+  is not valid. The partition's release run emptied build/signoff/det_tile
+  as it started, so the top found no partition run, counted no power for
+  the partitions (8.26 mW against the recorded 252.85 mW) and saw no judged
+  GDS. We started it again alone at 06:06 UTC (`-j 12`); its result is
+  not in this commit.
+
+runs/release_1.0.rst has the steps with their times, the closure of the
+partition's rounds, both levels' figures, flat timing and what was not run.
+main holds release 1.0 with the rotation unit's fix, the Booth row tones and
+the record's tools; its layout is release 1.0's until it is rebuilt.
 
 ## Building and testing
 
@@ -158,10 +165,13 @@ takes the partition through global placement with the flow's own checks,
 runs `signoff run --early` at both levels, and holds the placed design to the
 floorplan targets. `make signoff` (outside CI, flow/signoff_build.sh)
 rebuilds both levels from a clean checkout to GDS with their ECOs and the
-partition's views, runs the sign-off at both levels, flat timing, the
-hand-off views with the LEF check, the scan simulations and the own checks,
-with independent steps side by side; its logs are in build/signoff_build.
-Other targets:
+partition's views, runs the sign-off at both levels with `--record`, flat
+timing, the hand-off views with the LEF check, the scan simulations and the
+own checks, with independent steps side by side and fixed thread counts
+(about 3 h 40 min and 44 GB at its peak on 15 cores); its logs are in
+build/signoff_build, and `python3 flow/release_summary.py` tables them. Once
+the record is committed, `signoff run signoff/NAME.toml --release` applies
+the release bars. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -172,9 +182,11 @@ Other targets:
 | `make det_tile-eco`, `det_tile-eco2` | the scripted ECO on the routed partition, then a second round on its result, each with its final report and GDS |
 | `make det_tile-eco-vt` | registers that the repair cannot rebuffer swapped to their SLVT twins on the routed partition, then its final report and GDS |
 | `make det_tile-views` | LEF, Liberty (one session a corner) and GDS of the routed partition for the top |
+| `make det_tile-views-early`, `det_tile-views-same` | the same views of the routed partition before its ECO rounds, for the top's early stages, and their comparison with the final views |
 | `make mimo_detector-place` | top synthesis, floorplan, power grid, placement and scan stitching |
 | `make mimo_detector-cts`, `-route`, `-gds` | the top's later stages |
-| `make mimo_detector-eco` | the scripted ECO on the routed top, then its final report and GDS |
+| `make mimo_detector-eco` | the scripted ECO on the routed top (the changed nets routed, every net again if that fails), then its final report and GDS |
+| `make mimo_detector-small-image` | the small picture of the routed top |
 | `make coverage` | the sign-off's coverage check at both levels |
 | `make scan-sim-det_tile`, `scan-sim-mimo_detector` | scan shift simulation through every chain |
 | `make flat-timing` | flat timing in sta, one session per corner and mode |
