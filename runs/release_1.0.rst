@@ -180,8 +180,11 @@ Both ran on ``release-1.0`` (4085921) on the same build.
   of the partition, gave the partitions no power (``fail power_mw: 8.2638,
   recorded as 252.85``) and reported that no run of the partition had judged
   its GDS. A top run must start after its partition's run has ended.
-  We started it again alone at 06:06 UTC (``-j 12``); its result is not in
-  this commit.
+- ``signoff run signoff/mimo_detector.toml -j 12 --release`` again, alone
+  (06:06 to 06:48): ``SIGNOFF FAIL mimo_detector (not signed off): 29
+  passed; failed: levels``. The partitions counted with 61.15 mW each, the
+  record check passed (19 of 19), and levels failed with its pending row
+  shown as open (``build/signoff/det_tile/report.json says FAIL``).
 
 Not run or not checked
 ----------------------

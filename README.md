@@ -55,7 +55,7 @@ uncertainty.
 | DRC, LVS | clean | both levels: drc, lvs and routing pass | sign-off runs |
 | RTL against layout | the final netlist matches the RTL | partition: FAIL on 176 registers' names (see Open); top: pass | sign-off's rtl check |
 | Scan | every chain shifts | 8 of 8 chains at both levels (999 flops a partition chain, 4,521 elements a top chain) | `make scan-sim-det_tile`, `scan-sim-mimo_detector` |
-| Release bars | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 28 checks pass, rtl open; top: SIGNOFF FAIL, levels open (see Release) | runs/release_1.0.rst |
+| Release bars | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 28 checks pass, rtl open; top: SIGNOFF FAIL, 29 checks pass, levels open | runs/release_1.0.rst |
 
 The subsystem is about 350,000 cells rather than the 112,000 first estimated:
 the partition measured 99,447 cells with `NUM_ENGINES` at its minimum of 2,
@@ -140,8 +140,10 @@ committed on `release-1.0` and the release bars run there:
   is not valid. The partition's release run emptied build/signoff/det_tile
   as it started, so the top found no partition run, counted no power for
   the partitions (8.26 mW against the recorded 252.85 mW) and saw no judged
-  GDS. We started it again alone at 06:06 UTC (`-j 12`); its result is
-  not in this commit.
+  GDS. We ran it again alone.
+- `signoff run signoff/mimo_detector.toml -j 12 --release` (06:06 to 06:48):
+  SIGNOFF FAIL, 29 checks pass (the record check among them), levels fails
+  with its pending row shown as open, since the partition's run says FAIL.
 
 runs/release_1.0.rst has the steps with their times, the closure of the
 partition's rounds, both levels' figures, flat timing and what was not run.
