@@ -4,7 +4,7 @@ BUILD ?= build
 THREADS ?= 8
 export BUILD THREADS
 
-.PHONY: all model cases test signoff clean
+.PHONY: all model cases test signoff release clean
 
 all: cases
 
@@ -39,6 +39,12 @@ include tests/coverage.mk
 # any step failed.
 signoff:
 	bash flow/signoff_build.sh
+
+# RELEASE BARS
+# Both levels with --release on the build, the partition first (see flow/release_bars.sh). The record
+# that make signoff wrote must be committed first.
+release:
+	bash flow/release_bars.sh
 
 clean:
 	rm -rf $(BUILD)/det_tile $(BUILD)/mimo_detector $(BUILD)/signoff

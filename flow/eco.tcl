@@ -44,6 +44,17 @@ remove_fillers
 set locked {}
 set before [placement_state $block]
 
+# Each signal pin's preferred access points, as the last route left them.
+set access {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+    dict set access "[$inst getName]/[[$iterm getMTerm] getName]" [lmap point [$iterm getPrefAccessPoints] {$point getPoint}]
+  }
+}
+
 # ROUTED WIRES SET ASIDE
 # With incremental global routing on, the repair strips the wire of every net
 # that a trial move touches, even where it undoes the move. Every routed wire
@@ -107,6 +118,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
+pin_access
 
 # WIRES OF CHANGED CELLS
 # Nets on a new, resized or moved cell lose their wires, so that the router
@@ -121,6 +133,28 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set dirty [$net getName] $net }
   }
 }
+
+# PINS WHOSE ACCESS POINT MOVED
+# The router chooses each pin's access point with the cells around it, and an old wire ends on the
+# access point of its route. A new or resized cell can move the access point of an unchanged neighbour,
+# and the router then stops with DRT-1231 on that pin, as the top's run 9 and the build after release
+# 1.0 did (a merge flop's SE pin). Pin access is therefore run again here, on the routing layers of
+# the route, and every net with a pin whose preferred access point moved is routed again as well.
+set moved_access 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { continue }
+  foreach iterm [$inst getITerms] {
+    set key "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {![dict exists $access $key]} { continue }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $dirty [$net getName]]} { continue }
+    if {[lmap point [$iterm getPrefAccessPoints] {$point getPoint}] ne [dict get $access $key]} {
+      dict set dirty [$net getName] $net
+      incr moved_access
+    }
+  }
+}
+puts "ECO: $moved_access more nets on pins whose access point moved"
 
 # Untouched nets keep their old wires. The router's search and repair takes
 # every old wire end that lies on a pin as a connection to it, and stops with
@@ -157,7 +191,7 @@ foreach net [$block getNets] {
     if {![dict exists $dirty [$net getName]]} { error "ECO: [$net getName] lost its wire but was not changed" }
   }
 }
-puts "ECO: $changed nets changed, $removed wires removed, $restored restored, $unrouted nets to route"
+puts "ECO: $changed nets changed ($moved_access of them for a moved access point), $removed wires removed, $restored restored, $unrouted nets to route"
 global_route -end_incremental
 
 # DETAILED ROUTE, FILL AND SUPPLIES

@@ -83,6 +83,7 @@ wait
 # TOP ECO ON THE FINAL VIEWS, BESIDE THE PARTITION'S SIGN-OFF AND SCAN SIMULATION
 partition_checks_lane() {
     after det_tile-views det_tile-views-same make --no-print-directory det_tile-views-same
+    after det_tile-views det_tile-clock-leaves make --no-print-directory det_tile-clock-leaves THREADS=2
     after det_tile-views signoff_det_tile signoff run signoff/det_tile.toml -j "$SIGNOFF_TILE_CORES" $SIGNOFF_ARGS
     after det_tile-views scan-sim-det_tile make --no-print-directory scan-sim-det_tile
 }
@@ -96,6 +97,7 @@ checks_lane() {
     after mimo_detector-eco flat-timing make --no-print-directory flat-timing
     after mimo_detector-eco handoff make --no-print-directory handoff
     after handoff handoff-lef-check make --no-print-directory handoff-lef-check
+    after handoff handoff-compare make --no-print-directory handoff-compare
     after mimo_detector-eco own-checks make --no-print-directory own-checks
 }
 checks_lane &
@@ -105,9 +107,9 @@ wait
 # VERDICT
 # A step without an exit status did not finish, and fails.
 STEPS=(det_tile-place det_tile-gds det_tile-eco det_tile-eco2 det_tile-eco-vt det_tile-views
-    det_tile-views-early det_tile-views-same signoff_det_tile scan-sim-det_tile
+    det_tile-views-early det_tile-views-same det_tile-clock-leaves signoff_det_tile scan-sim-det_tile
     mimo_detector-place mimo_detector-gds mimo_detector-eco
-    scan-sim-mimo_detector flat-timing handoff handoff-lef-check own-checks signoff_mimo_detector)
+    scan-sim-mimo_detector flat-timing handoff handoff-lef-check handoff-compare own-checks signoff_mimo_detector)
 failed=()
 for name in "${STEPS[@]}"; do
     [ "$(cat "$OUT/$name.status" 2>/dev/null)" = 0 ] || failed+=("$name")

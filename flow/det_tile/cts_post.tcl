@@ -58,6 +58,44 @@ foreach entry $::det_tile_sram_clocks {
   puts [format "CTS: %s clock on %s, driver %.1f um away" $name [$best getName] [expr {double($best_d) / [$block getDbUnitsPerMicron]}]]
 }
 
+# OUTLYING REGISTERS
+# The tree builder leaves a register that no cluster takes on an H-tree branch, as far from the
+# branch's buffer as it lies. u_llr's first valid flop, the only free-running register among the
+# LLR unit's gated ones, hung 86 um below its driver and saw 72 ps of clock slew at TT. Every register
+# farther than 45 um from its driver gets a buffer of the leaf type of its own, halfway along, so it
+# also gets the leaf depth of the registers around it. Clusters span at most 50 um, so no cluster's
+# register is that far from its buffer.
+set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set limit [expr {45 * [$block getDbUnitsPerMicron]}]
+set outliers {}
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} { continue }
+  lassign [$driver getAvgXY] found dx dy
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![string match "SDFH*" [[[$iterm getInst] getMaster] getName]]} { continue }
+    lassign [$iterm getAvgXY] found px py
+    if {abs($px - $dx) + abs($py - $dy) > $limit} { lappend outliers [list $net $iterm $dx $dy $px $py] }
+  }
+}
+set count 0
+foreach entry $outliers {
+  lassign $entry net iterm dx dy px py
+  set buffer [odb::dbInst_create $block $leaf_master clkbuf_outlier_$count]
+  set leaf [odb::dbNet_create $block clknet_outlier_$count]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  $iterm disconnect
+  $iterm connect $leaf
+  [$buffer findITerm Y] connect $leaf
+  $buffer setLocation [expr {($dx + $px) / 2}] [expr {($dy + $py) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "CTS: %s clock on its own buffer, %.1f um from %s" [[$iterm getInst] getName] \
+    [expr {(abs($px - $dx) + abs($py - $dy)) / double([$block getDbUnitsPerMicron])}] [$net getName]]
+  incr count
+}
+puts "CTS: $count outlying registers"
+
 # TIMING REPAIR AGAINST THE BUILT TREE
 # The port budgets are set against the mean clock arrival, so the SDC is read
 # again once the tree exists.

@@ -41,7 +41,7 @@ DET_TILE_LEFS = $(DET_TILE_LEF)/asap7_tech_1x_201209.lef \
 .PHONY: det_tile-synth det_tile-floorplan det_tile-place det_tile-congestion \
 	det_tile-abstract det_tile-images det_tile-early det_tile-ci det_tile-checks \
 	det_tile-cts det_tile-grt det_tile-route det_tile-gds det_tile-eco det_tile-eco2 det_tile-eco-vt det_tile-views \
-	det_tile-views-early det_tile-views-same
+	det_tile-views-early det_tile-views-same det_tile-clock-leaves
 
 # SYNTHESIS
 det_tile-synth:
@@ -198,3 +198,16 @@ det_tile-checks:
 	CHECK_SDC=$(DET_TILE_SHIFT_SDC) CHECK_ENDPOINTS=0 $(DET_TILE_CHECK) flow/det_tile/check_constraints.tcl
 	$(DET_TILE_CHECK) flow/det_tile/check_macros.tcl
 	CHECK_PLACED=$(DET_TILE_CHECK_PLACED) $(DET_TILE_CHECK) flow/det_tile/check_supply.tcl
+
+# CLOCK LEAVES
+# Every net that drives clock pins, with its sinks, spread and worst slew at the typical corner, so
+# that the record shows the tree's margin under the clock-pin slew limit and not only its worst pin.
+DET_TILE_CLOCK_ODB ?= $(DET_TILE_RESULTS)/6_final.odb
+DET_TILE_CLOCK_SPEF ?= $(DET_TILE_RESULTS)/6_final.spef
+
+det_tile-clock-leaves:
+	DET_TILE_ODB=$(DET_TILE_CLOCK_ODB) DET_TILE_SPEF=$(DET_TILE_CLOCK_SPEF) DET_TILE_CORNER=TT \
+	  CLOCK_LEAVES_OUT=$(DET_TILE_REPORTS)/clock_leaves_TT.csv \
+	  $(DET_TILE_OPENROAD) flow/det_tile/clock_leaves.tcl 2>&1 | tee $(DET_TILE_LOGS)/clock_leaves_TT.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	grep -q "^Clock leaves at TT: .* nets, worst slew" $(DET_TILE_LOGS)/clock_leaves_TT.log
