@@ -28,6 +28,8 @@ for {set round 0} {$round < 4} {incr round} {
   set names {}
   foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max $margin] {
     set start [get_full_name [get_property $path startpoint]]
+    # A path from an input port has no launch register to swap.
+    if {[string first "/" $start] < 0} { continue }
     set name [regsub {/[^/]+$} $start ""]
     if {$name ni $names} { lappend names $name }
   }
