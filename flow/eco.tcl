@@ -118,7 +118,6 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
-pin_access
 
 # WIRES OF CHANGED CELLS
 # Nets on a new, resized or moved cell lose their wires, so that the router
@@ -138,8 +137,22 @@ foreach inst [$block getInsts] {
 # The router chooses each pin's access point with the cells around it, and an old wire ends on the
 # access point of its route. A new or resized cell can move the access point of an unchanged neighbour,
 # and the router then stops with DRT-1231 on that pin, as the top's run 9 and the build after release
-# 1.0 did (a merge flop's SE pin). Pin access is therefore run again here, on the routing layers of
-# the route, and every net with a pin whose preferred access point moved is routed again as well.
+# 1.0 did (a merge flop's SE pin). Pin access is run again on the legalized cells, and every net with
+# a pin whose preferred access point moved is routed again as well. It runs in a session of its own:
+# run in this one, it left the router holding the design without its wires, and the router then
+# routed every net again (the partition's first round of the build of 5b148fe).
+set access_odb $::env(RESULTS_DIR)/6_eco_pin_access.odb
+set access_out $::env(RESULTS_DIR)/6_eco_pin_access.txt
+file delete -force $access_out
+write_db $access_odb
+exec env PIN_ACCESS_ODB=$access_odb PIN_ACCESS_OUT=$access_out \
+  openroad -no_init -exit -threads $::env(NUM_CORES) flow/pin_access.tcl >@ stdout 2>@ stderr
+set now_access {}
+set handle [open $access_out]
+while {[gets $handle line] >= 0} { dict set now_access [lindex $line 0] [lindex $line 1] }
+close $handle
+file delete -force $access_odb
+if {[dict size $now_access] == 0} { utl::error FLW 981 "No access points read from $access_out" }
 set moved_access 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { continue }
@@ -148,7 +161,8 @@ foreach inst [$block getInsts] {
     if {![dict exists $access $key]} { continue }
     set net [$iterm getNet]
     if {$net eq "NULL" || [dict exists $dirty [$net getName]]} { continue }
-    if {[lmap point [$iterm getPrefAccessPoints] {$point getPoint}] ne [dict get $access $key]} {
+    if {![dict exists $now_access $key]} { utl::error FLW 982 "No access point of $key read" }
+    if {[dict get $now_access $key] ne [dict get $access $key]} {
       dict set dirty [$net getName] $net
       incr moved_access
     }
