@@ -606,6 +606,16 @@ so each SRAM is clocked with the registers beside it and not from a separate
 macro tree. The clock gates sit near the root, about 270 ps ahead of the
 leaves, so their enables have that much less of the period.
 
+The tree builder leaves a register that no cluster takes on an H-tree branch,
+wherever it lies. The LLR unit's first valid flip-flop is the only
+free-running register among that unit's gated ones, and it hung 86 um below
+its branch buffer with 72 ps of clock slew at the typical corner, over the
+60 ps limit. After the tree is built, every register farther than 45 um from
+its driver gets a leaf buffer of its own halfway along. Clusters span at most
+50 um, so no clustered register qualifies. ``make det_tile-clock-leaves``
+lists every clock net's worst slew at the typical corner, so the margin of
+every leaf under the limit is on record.
+
 The kit's ICG passes no edge in the timer while its enable or test enable is
 held at 1. The flow's constraints therefore leave ``scan_en`` and
 ``test_mode`` free so that shift-mode hold is repaired, and the sign-off modes

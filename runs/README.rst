@@ -171,3 +171,12 @@ and extracted parasitics. DRC is not counted before routing.
      - 0 (router), sign-off drc pass
      - 32,097 um2 partition, 84,524 cells; 286,435 um2 top
      - release_1.0.rst
+   * - build of 5b148fe (one ``make signoff`` run, stopped in the partition's SLVT swap, continued by hand)
+     - GDS, ECOs (partition rounds routed every net), full sign-off at both levels; partition fails slack, top fails levels
+     - -3.2 (det_tile), +32.1 (top)
+     - -3.2 (det_tile)
+     - +9.4 (det_tile), +9.6 (top)
+     - 0
+     - 0 (router), sign-off drc pass
+     - 32,097 um2 partition, 84,713 cells; 15,746 top cells placed
+     - build_5b148fe.rst

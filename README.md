@@ -23,8 +23,13 @@ arrays after their first element, so the comparison with the RTL pairs 176
 registers wrongly. The top fails only levels, which follows from it. Every
 other check passes at both levels, flat timing passes with every partition
 port inside its budget, and the final netlist equals its synthesized one and
-passes the bench. The RTL on main keeps those registers apart and its
-synthesized netlist passes rtl, but the layout has not been rebuilt from it.
+passes the bench.
+
+**Release 1.1 is not made yet.** The build of main at commit 5b148fe
+(runs/build_5b148fe.rst) stopped in the partition's last ECO
+step, and its ECO rounds routed every net again. Both faults are fixed on
+main (aba8406, 5e20bc9), and release 1.1 needs one more `make signoff` from
+main and the release bars.
 
 ## Targets and results
 
@@ -79,10 +84,18 @@ Closed:
   After release 1.0 the `isolated` case gained tones that put Booth rows 0
   to 5 of every LLR lane on rounding ties, so every stuck-at fault there is
   seen (model/booth_faults.py; doc/coverage.rst).
-- `make signoff` builds both levels in one run in under four hours: the top
+- `make signoff` builds both levels in one run (3 h 40 min for release
+  1.0; the build of 5b148fe stopped after 3 h 23 min): the top
   is built on the routed partition's views while the partition's ECO rounds
   run, and its ECO takes the final views (the abstracts before and after the
   rounds are compared and were equal, the clock tree paths within 0.8 ps).
+- The two faults of a build of 359f94f, fixed at their cause and
+  shown in the build of 5b148fe: a free-running register that the tree
+  builder hung 86 um from its branch buffer now gets a leaf buffer of its own
+  (clocks passes, worst clock pin 49.2 ps at TT, every clock net listed by
+  `make det_tile-clock-leaves`), and the ECO routes again every net whose
+  pin's access point moved, with pin access in a session of its own (the
+  top's ECO routed its 90 changed nets without DRT-1231 or the fallback).
 - Hand-off views from the release build (`make handoff`, LEF CHECK PASS),
   integration notes and both budget tables.
 - Flat timing, scan simulation at both levels and the own checks (53 of 53)
@@ -104,21 +117,29 @@ equivalent; the four-state check) and 7d49c47 (the rotation unit's pipeline
 registers in variables of their own; the sign-off's rtl check on release
 1.0).
 
-Open (signoff/pending):
+Open:
 
-- `det_tile:rtl`: release 1.0's partition fails the rtl check. Synthesis
-  flattens the rotation unit's unpacked register arrays into one vector
-  named after the first element (`partial[0][0..383]`, `low_carry[0][0..1]`),
-  so the comparison pairs 176 of 8,434 registers wrongly; the same failure
-  comes from the synthesized netlist alone. Commit 7d49c47 gives each part
-  its own registers; its synthesized netlist passes rtl (7 of 7), the bench
-  and the four-state check. The partition and the top must be built again
-  from it (`make signoff`, about four hours) and released as 1.1.
-- `mimo_detector:levels`: follows from `det_tile:rtl`.
+- Release 1.1. The build of 5b148fe (runs/build_5b148fe.rst) stopped in the
+  partition's SLVT swap on a path from an input port (fixed in aba8406),
+  and its ECO rounds routed every net again, because pin access run in the
+  round's own session left the router without the wires (fixed in 5e20bc9,
+  pin access in a session of its own). Continued by hand, its partition
+  passes every sign-off check but slack: rtl passes, so the rotation unit's
+  fix holds in the layout, and clocks passes with the worst clock pin at
+  49.2 ps at TT (it was 71.9 ps before the outlying register got its own
+  buffer). Setup misses by 3.2 ps on one endpoint after the full reroute of
+  the second round. The top, whose ECO routed only its 90 changed nets,
+  passes every check but levels, which follows from the partition (setup
+  +32.1 ps, hold +9.6 ps). Flat timing misses by the same 3.2 ps inside
+  the partitions, with every port inside its budget.
+  signoff/pending is empty, since main is meant to pass every check; a
+  layout built from main has not yet passed them all.
 - The partition's views read more slack at its inputs than flat timing (in
   release 1.0 up to 52.0 ps setup and 26.6 ps hold over a port group,
-  runs/handoff_compare_release_1.0.rst), since they are characterized with
-  an ideal input edge; flat timing stays the reference for partition ports.
+  runs/handoff_compare_release_1.0.rst). The characterization drops the
+  SDC's derates and writes scalar checks; flat timing stays the reference
+  for partition ports until views that bound it are released.
+- The partition and the top carry no spare cells yet.
 - Weakness: in the LLR lanes, 2 single-bit faults of Booth row 7 and 120 of
   row 8 stay unseen by the bench in the lane probe (doc/coverage.rst).
 
@@ -168,12 +189,15 @@ runs `signoff run --early` at both levels, and holds the placed design to the
 floorplan targets. `make signoff` (outside CI, flow/signoff_build.sh)
 rebuilds both levels from a clean checkout to GDS with their ECOs and the
 partition's views, runs the sign-off at both levels with `--record`, flat
-timing, the hand-off views with the LEF check, the scan simulations and the
-own checks, with independent steps side by side and fixed thread counts
-(about 3 h 40 min and 44 GB at its peak on 15 cores); its logs are in
+timing, the hand-off views with the LEF check and their comparison with flat
+timing, the partition's clock leaf report, the scan simulations and the own
+checks, with independent steps side by side and fixed thread counts (3 h 40
+min and 44 GB at its peak on 15 cores for release 1.0); its logs are in
 build/signoff_build, and `python3 flow/release_summary.py` tables them. Once
-the record is committed, `signoff run signoff/NAME.toml --release` applies
-the release bars. Other targets:
+the record is committed, `make release` applies the release bars at both
+levels, the partition first and the top once the partition's run has ended
+(flow/release_bars.sh; it stops if the record or the pending list differs
+from the commit). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -183,11 +207,12 @@ the release bars. Other targets:
 | `make det_tile-gds` | partition clock tree, routing, fill, final report and GDS |
 | `make det_tile-eco`, `det_tile-eco2` | the scripted ECO on the routed partition, then a second round on its result, each with its final report and GDS |
 | `make det_tile-eco-vt` | registers that the repair cannot rebuffer swapped to their SLVT twins on the routed partition, then its final report and GDS |
+| `make det_tile-clock-leaves` | every clock net of the routed partition with its sinks, spread and worst slew at TT (build/det_tile/reports/clock_leaves_TT.csv) |
 | `make det_tile-views` | LEF, Liberty (one session a corner) and GDS of the routed partition for the top |
 | `make det_tile-views-early`, `det_tile-views-same` | the same views of the routed partition before its ECO rounds, for the top's early stages, and their comparison with the final views |
 | `make mimo_detector-place` | top synthesis, floorplan, power grid, placement and scan stitching |
 | `make mimo_detector-cts`, `-route`, `-gds` | the top's later stages |
-| `make mimo_detector-eco` | the scripted ECO on the routed top (the changed nets routed, every net again if that fails), then its final report and GDS |
+| `make mimo_detector-eco` | the scripted ECO on the routed top (the changed nets and the nets on pins whose access point moved are routed, every net again if that fails), then its final report and GDS |
 | `make mimo_detector-small-image` | the small picture of the routed top |
 | `make coverage` | the sign-off's coverage check at both levels |
 | `make scan-sim-det_tile`, `scan-sim-mimo_detector` | scan shift simulation through every chain |
