@@ -208,18 +208,12 @@ foreach net [$block getNets] {
 puts "ECO: $changed nets changed ($moved_access of them for a moved access point), $removed wires removed, $restored restored, $unrouted nets to route"
 global_route -end_incremental
 
-# DETAILED ROUTE, FILL AND SUPPLIES
-# A round that changed nothing keeps every wire and needs no route.
-if {$unrouted > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
-}
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
+# GLOBALLY ROUTED RESULT
+# The detailed route runs in a session of its own (flow/eco_route.tcl), which can be tried again
+# with more nets cleared when the router finds a pin without access.
 estimate_parasitics -global_routing
 report_wns
 report_tns
 report_worst_slack -min
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/6_eco_route_in.odb

@@ -95,6 +95,8 @@ define det-tile-eco-round
 	  ECO_INPUT=$(1) ECO_SPEF=$(1).spef ECO_SETUP_MARGIN=$(3) ECO_SDC=constraints/det_tile.sdc \
 	  ECO_PARASITICS_FIRST=1
 	! grep -n "^\[ERROR" $(DET_TILE_LOGS)/$(2).log
+	rm -f $(DET_TILE_RESULTS)/6_1_fill.odb
+	bash flow/eco_route.sh $(DET_TILE_LOGS) $(2) $(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH)
 	test $(DET_TILE_RESULTS)/6_1_fill.odb -nt $(DET_TILE_RESULTS)/$(1).odb
 	$(DET_TILE_ORFS) $(DET_TILE_KEEP_SYNTH) do-6_report do-gds
 endef

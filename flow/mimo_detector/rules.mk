@@ -67,18 +67,21 @@ mimo_detector-eco: mimo_detector-views
 	  cp $(MIMO_DETECTOR_RESULTS)/6_1_fill.odb $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_eco.odb && \
 	  cp $(MIMO_DETECTOR_RESULTS)/6_1_fill.sdc $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_eco.sdc && \
 	  cp $(MIMO_DETECTOR_RESULTS)/6_final.spef $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_eco.spef; }
-	rm -f $(MIMO_DETECTOR_BUILD)/logs/6_0_eco.log $(MIMO_DETECTOR_BUILD)/logs/6_0_eco_all.log
+	rm -f $(MIMO_DETECTOR_BUILD)/logs/6_0_eco*.log $(MIMO_DETECTOR_RESULTS)/6_1_fill.odb
 	if $(MIMO_DETECTOR_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    ECO_INPUT=6_1_fill_pre_eco ECO_SPEF=6_1_fill_pre_eco.spef ECO_SETUP_MARGIN=5 \
 	    ECO_SDC=constraints/mimo_detector.sdc ECO_REROUTE=touched ECO_PARASITICS_FIRST=1 && \
-	  ! grep -n "^\[ERROR" $(MIMO_DETECTOR_BUILD)/logs/6_0_eco.log; then \
+	  ! grep -n "^\[ERROR" $(MIMO_DETECTOR_BUILD)/logs/6_0_eco.log && \
+	  bash flow/eco_route.sh $(MIMO_DETECTOR_BUILD)/logs 6_0_eco $(MIMO_DETECTOR_ORFS); then \
 	  echo "ECO: routed the changed nets only"; \
 	else \
 	  echo "ECO: the changed nets alone did not route; every net is routed again"; \
+	  rm -f $(MIMO_DETECTOR_RESULTS)/6_1_fill.odb; \
 	  $(MIMO_DETECTOR_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_all \
 	    ECO_INPUT=6_1_fill_pre_eco ECO_SPEF=6_1_fill_pre_eco.spef ECO_SETUP_MARGIN=5 \
 	    ECO_SDC=constraints/mimo_detector.sdc ECO_REROUTE=all ECO_PARASITICS_FIRST=1 && \
-	  ! grep -n "^\[ERROR" $(MIMO_DETECTOR_BUILD)/logs/6_0_eco_all.log; \
+	  ! grep -n "^\[ERROR" $(MIMO_DETECTOR_BUILD)/logs/6_0_eco_all.log && \
+	  bash flow/eco_route.sh $(MIMO_DETECTOR_BUILD)/logs 6_0_eco_all $(MIMO_DETECTOR_ORFS); \
 	fi
 	test $(MIMO_DETECTOR_RESULTS)/6_1_fill.odb -nt $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_eco.odb
 	$(MIMO_DETECTOR_ORFS) do-6_report do-gds
