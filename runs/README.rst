@@ -180,3 +180,12 @@ and extracted parasitics. DRC is not counted before routing.
      - 0 (router), sign-off drc pass
      - 32,097 um2 partition, 84,713 cells; 15,746 top cells placed
      - build_5b148fe.rst
+   * - build of 86e8bd3 (one ``make signoff`` run, stopped in the partition's first ECO round on DRT-1231)
+     - partition GDS; the round run again by hand with the route of 401b9cd
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 (router, the round's second try); sign-off not run
+     - same outline
+     - build_86e8bd3.rst

@@ -26,10 +26,11 @@ port inside its budget, and the final netlist equals its synthesized one and
 passes the bench.
 
 **Release 1.1 is not made yet.** The build of main at commit 5b148fe
-(runs/build_5b148fe.rst) stopped in the partition's last ECO
-step, and its ECO rounds routed every net again. Both faults are fixed on
-main (aba8406, 5e20bc9), and release 1.1 needs one more `make signoff` from
-main and the release bars.
+(runs/build_5b148fe.rst) stopped in the partition's last ECO step, and the
+build of 86e8bd3 (runs/build_86e8bd3.rst) in its first ECO round, where the
+router found no access point on an unchanged register's SE pin. Both faults
+are fixed on main (aba8406, 5e20bc9, 401b9cd), and release 1.1 needs one
+`make signoff` of 401b9cd or later and the release bars.
 
 ## Targets and results
 
@@ -133,7 +134,12 @@ Open:
   +32.1 ps, hold +9.6 ps). Flat timing misses by the same 3.2 ps inside
   the partitions, with every port inside its budget.
   signoff/pending is empty, since main is meant to pass every check; a
-  layout built from main has not yet passed them all.
+  layout built from main has not yet passed them all. The next build, of
+  86e8bd3, stopped in the partition's first ECO round with DRT-1231 on an
+  SE pin of a net that the round had not changed; since 401b9cd the round's
+  detailed route runs in a session of its own and is tried again with such
+  a pin's net cleared, which routed that round with no violation
+  (runs/build_86e8bd3.rst).
 - The partition's views read more slack at its inputs than flat timing (in
   release 1.0 up to 52.0 ps setup and 26.6 ps hold over a port group,
   runs/handoff_compare_release_1.0.rst). The characterization drops the
@@ -205,7 +211,7 @@ from the commit). Other targets:
 | `make model` | the model's self-check |
 | `make det_tile-place` | partition synthesis, floorplan, power grid, placement and scan stitching |
 | `make det_tile-gds` | partition clock tree, routing, fill, final report and GDS |
-| `make det_tile-eco`, `det_tile-eco2` | the scripted ECO on the routed partition, then a second round on its result, each with its final report and GDS |
+| `make det_tile-eco`, `det_tile-eco2` | the scripted ECO on the routed partition, then a second round on its result, each with its detailed route in a session of its own (tried again with the net of a pin that the router finds without access), its final report and GDS |
 | `make det_tile-eco-vt` | registers that the repair cannot rebuffer swapped to their SLVT twins on the routed partition, then its final report and GDS |
 | `make det_tile-clock-leaves` | every clock net of the routed partition with its sinks, spread and worst slew at TT (build/det_tile/reports/clock_leaves_TT.csv) |
 | `make det_tile-views` | LEF, Liberty (one session a corner) and GDS of the routed partition for the top |
