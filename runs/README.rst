@@ -189,3 +189,12 @@ and extracted parasitics. DRC is not counted before routing.
      - 0 (router, the round's second try); sign-off not run
      - same outline
      - build_86e8bd3.rst
+   * - release 1.1 build: det_tile and mimo_detector from one ``make signoff`` run of 401b9cd
+     - GDS, ECOs, full sign-off at both levels with ``--record``: SIGNOFF PASS at both
+     - +8.8 (det_tile), +32.1 (top)
+     - 0
+     - +10.1 (det_tile), +9.6 (top)
+     - 0
+     - 0 (router), sign-off drc pass
+     - 32,097 um2 partition, 84,713 cells; 286,435 um2 top, 15,746 cells placed
+     - release_1.1.rst

@@ -12,61 +12,62 @@ doc/budgets.rst, the notes for placing the partition in a chip in
 doc/integration.rst, and doc/design_review.rst keeps the review findings with
 the tests that cover them.
 
-![Routed top, release 1.0](runs/release_1.0_top_small.png)
+![Routed top, release 1.1](runs/release_1.1_top_small.png)
 
-Release 1.0 is the layout that `make signoff` built in one run from a clean
-checkout of commit 6b22615, in 3 h 40 min. Its records and open items are on
-the branch `release-1.0` (commit 4085921), and runs/release_1.0.rst is its
-record. **Release 1.0 is not signed off.** The partition fails one sign-off
-check, rtl: synthesis named the registers of the rotation unit's unpacked
-arrays after their first element, so the comparison with the RTL pairs 176
-registers wrongly. The top fails only levels, which follows from it. Every
-other check passes at both levels, flat timing passes with every partition
-port inside its budget, and the final netlist equals its synthesized one and
-passes the bench.
+Release 1.1 is the layout that `make signoff` built in one run from a clean
+clone of commit 401b9cd, with build/ empty, in 4 h 02 min (14,516 s, every
+step passed). Both levels' sign-off runs with `--record` gave SIGNOFF PASS:
+the partition with 28 checks, rtl and clocks among them, and the top with
+29, levels among them. Its record is committed at 8290cf7, and
+runs/release_1.1.rst has the steps, the closure through the rounds and the
+figures beside release 1.0's. **The release bars (`make release`) were
+started on 8290cf7 and have not yet given their verdict, `.ci/run` has not
+run on it, and v1.1 is not tagged**, so release 1.1 is not signed off yet.
 
-**Release 1.1 is not made yet.** The build of main at commit 5b148fe
-(runs/build_5b148fe.rst) stopped in the partition's last ECO step, and the
-build of 86e8bd3 (runs/build_86e8bd3.rst) in its first ECO round, where the
-router found no access point on an unchanged register's SE pin. Both faults
-are fixed on main (aba8406, 5e20bc9, 401b9cd), and release 1.1 needs one
-`make signoff` of 401b9cd or later and the release bars.
+Release 1.0 (tag v1.0, branch `release-1.0`, runs/release_1.0.rst) was built
+the same way from 6b22615 in 3 h 40 min. It was not signed off: the
+partition failed rtl, since synthesis named the rotation unit's unpacked
+register arrays after their first element and the comparison paired 176
+registers wrongly, and the top failed levels with it. The builds of 5b148fe
+and 86e8bd3 (runs/build_5b148fe.rst, runs/build_86e8bd3.rst) stopped in
+the partition's ECO steps; their faults are fixed in aba8406, 5e20bc9 and
+401b9cd.
 
 ## Targets and results
 
-The figures come from release 1.0: the sign-off runs `signoff run
-signoff/det_tile.toml -j 4 --record` and `signoff run
-signoff/mimo_detector.toml -j 12 --record` on the build of 6b22615, recorded
-in runs/signoff.csv at commit 4085921, and the build's own steps (flat
-timing, scan simulation, own checks). Timing is at SS (0.63 V, 100 C) for
-setup and at every corner for hold, with 5% OCV, 28 ps setup and 8 ps hold
+The figures come from the build of 401b9cd for release 1.1: the sign-off
+runs `signoff run signoff/det_tile.toml -j 4 --record` and `signoff run
+signoff/mimo_detector.toml -j 12 --record` of `make signoff`, recorded in
+runs/signoff.csv at commit 8290cf7, and the build's own steps (flat timing,
+scan simulation, own checks). Timing is at SS (0.63 V, 100 C) for setup and
+at every corner for hold, with 5% OCV, 28 ps setup and 8 ps hold
 uncertainty.
 
 | Target | Goal | Measured | Source |
 |---|---|---|---|
-| Clock, partition routed | slack >= 0, every mode and corner | setup +9.4 ps, hold +9.8 ps (FF) | partition sign-off |
-| Clock, top routed | slack >= 0, every mode and corner | setup +66.0 ps, hold +11.2 ps (FF) | top sign-off |
-| Flat timing | slack >= 0, every port inside its revised budget | func SS +7.1 ps, hold +6.7 ps (func FF), shift met; every port inside, with 132.4 ps (max side) and 17.4 ps (min side) to spare | `make flat-timing` |
+| Clock, partition routed | slack >= 0, every mode and corner | setup +8.8 ps, hold +10.1 ps (FF) | partition sign-off |
+| Clock, top routed | slack >= 0, every mode and corner | setup +32.1 ps, hold +9.6 ps (FF) | top sign-off |
+| Flat timing | slack >= 0, every port inside its revised budget | func SS +6.4 ps, hold +6.2 ps (func FF), shift met; every port inside, with 96.4 ps (max side) and 21.0 ps (min side) to spare | `make flat-timing` |
 | Throughput | >= 354 M tones/s | 354.23 M tones/s | bench run `workload` |
 | Latency | <= 48 cycles | 42 cycles, every run | all twelve bench runs |
-| Coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.6% | sign-off's coverage check |
-| Mutants | 85% of 30, 70% of 20 control | partition 86.7% and 95%, top 90% and 95% | doc/coverage.rst |
-| Static IR drop, partition | <= 1% | 0.51% | partition sign-off |
+| Coverage | 90% of lines and branches | partition: pass (3 of 3 items; the percentages were not kept from the record run), top 100% and 99.6% | sign-off's coverage check |
+| Mutants | 85% of 30, 70% of 20 control | partition: pass (2 of 2 items; percentages not kept), top 90% and 95% | sign-off's mutants check, doc/coverage.rst |
+| Static IR drop, partition | <= 1% | 0.45% | partition sign-off |
 | Static IR drop, top | <= 2% | 1.59% at 27 VDD and 28 VSS bumps | top sign-off |
 | Slew, capacitance | within Liberty and SDC limits | both levels pass the electrical check | sign-off runs |
-| Power | | partition 61.15 mW, top 252.85 mW at TT on the workload | runs/signoff.csv |
-| Partition cells | 170,000 at most (twice a planned 85,000) | 84,524 at sign-off without buffers and ties, 91,728 at synthesis, 104,446 placed | partition sign-off |
-| Partition outline | 36,700 um2 at most, 53% start | 203.904 x 157.410 um die (32,097 um2), 60.1% used | partition sign-off |
-| Top outline | 325,300 um2 at most | 436.752 x 655.830 um bounding box (286,435 um2), 15,539 cells placed | top sign-off |
+| Power | | partition 61.33 mW, top 253.61 mW at TT on the workload | runs/signoff.csv |
+| Partition cells | 170,000 at most (twice a planned 85,000) | 84,713 at sign-off without buffers and ties, 91,937 at synthesis, 105,094 placed | partition sign-off |
+| Partition outline | 36,700 um2 at most, 53% start | 203.904 x 157.410 um die (32,097 um2), 60.3% used | partition sign-off |
+| Top outline | 325,300 um2 at most | 436.752 x 655.830 um bounding box (286,435 um2), 15,746 cells placed | top sign-off |
 | DRC, LVS | clean | both levels: drc, lvs and routing pass | sign-off runs |
-| RTL against layout | the final netlist matches the RTL | partition: FAIL on 176 registers' names (see Open); top: pass | sign-off's rtl check |
+| RTL against layout | the final netlist matches the RTL | both levels pass (partition 7 of 7, top 6 of 6) | sign-off's rtl check |
 | Scan | every chain shifts | 8 of 8 chains at both levels (999 flops a partition chain, 4,521 elements a top chain) | `make scan-sim-det_tile`, `scan-sim-mimo_detector` |
-| Release bars | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 28 checks pass, rtl open; top: SIGNOFF FAIL, 29 checks pass, levels open | runs/release_1.0.rst |
+| Release bars | SIGNOFF PASS at both levels | record runs: SIGNOFF PASS at both levels; `--release` runs not yet ended | runs/release_1.1.rst |
 
 The subsystem is about 350,000 cells rather than the 112,000 first estimated:
 the partition measured 99,447 cells with `NUM_ENGINES` at its minimum of 2,
-and 84,524 once its LLR unit shares six multipliers over four cycles (the
-sign-off counts 347,455 over both levels). The design is neither padded nor
+and 84,713 once its LLR unit shares six multipliers over four cycles (the
+sign-off counts 348,211 over both levels). The design is neither padded nor
 cut.
 
 ## Closed and open
@@ -85,22 +86,26 @@ Closed:
   After release 1.0 the `isolated` case gained tones that put Booth rows 0
   to 5 of every LLR lane on rounding ties, so every stuck-at fault there is
   seen (model/booth_faults.py; doc/coverage.rst).
-- `make signoff` builds both levels in one run (3 h 40 min for release
-  1.0; the build of 5b148fe stopped after 3 h 23 min): the top
-  is built on the routed partition's views while the partition's ECO rounds
-  run, and its ECO takes the final views (the abstracts before and after the
-  rounds are compared and were equal, the clock tree paths within 0.8 ps).
-- The two faults of a build of 359f94f, fixed at their cause and
-  shown in the build of 5b148fe: a free-running register that the tree
-  builder hung 86 um from its branch buffer now gets a leaf buffer of its own
-  (clocks passes, worst clock pin 49.2 ps at TT, every clock net listed by
-  `make det_tile-clock-leaves`), and the ECO routes again every net whose
-  pin's access point moved, with pin access in a session of its own (the
-  top's ECO routed its 90 changed nets without DRT-1231 or the fallback).
-- Hand-off views from the release build (`make handoff`, LEF CHECK PASS),
+- `make signoff` builds both levels in one run (4 h 02 min for the build
+  of 401b9cd, 3 h 40 min for release 1.0): the top is built on the routed
+  partition's views while the partition's ECO rounds run, and its ECO takes
+  the final views (the abstracts before and after the rounds are compared
+  and were equal, the clock tree paths within 0.2 ps).
+- The faults of the builds after release 1.0, fixed at their cause and shown
+  in the build of 401b9cd: a free-running register that the tree builder
+  hung 86 um from its branch buffer now gets a leaf buffer of its own
+  (clocks passes; `make det_tile-clock-leaves` lists 972 clock nets at TT,
+  worst 49.0 ps, none above 50 ps); the ECO routes again every net whose
+  pin's access point moved, with pin access in a session of its own; and the
+  ECO's detailed route runs in a session of its own and is tried again with
+  the net of a pin that the router finds without access (the partition's
+  first round needed one retry; its second round and the top's 90 changed
+  nets routed at the first try, without the every-net fallback).
+- The build of 401b9cd: SIGNOFF PASS at both levels in the `--record` runs,
+  flat timing PASS, scan 8 of 8 chains at both levels, LEF check PASS, own
+  checks 53 of 53 (runs/release_1.1.rst).
+- Hand-off views from the build (`make handoff`, LEF CHECK PASS),
   integration notes and both budget tables.
-- Flat timing, scan simulation at both levels and the own checks (53 of 53)
-  on the release build.
 - CI: `.ci/run` passed in a clean clone of 1aad3b6 with an empty HOME (19
   steps, 883 s). On this tree we ran its sign-off part (`--only
   lock,design,bench,mutants,coverage` at both levels: pass, mutants 86.7%
@@ -120,26 +125,9 @@ registers in variables of their own; the sign-off's rtl check on release
 
 Open:
 
-- Release 1.1. The build of 5b148fe (runs/build_5b148fe.rst) stopped in the
-  partition's SLVT swap on a path from an input port (fixed in aba8406),
-  and its ECO rounds routed every net again, because pin access run in the
-  round's own session left the router without the wires (fixed in 5e20bc9,
-  pin access in a session of its own). Continued by hand, its partition
-  passes every sign-off check but slack: rtl passes, so the rotation unit's
-  fix holds in the layout, and clocks passes with the worst clock pin at
-  49.2 ps at TT (it was 71.9 ps before the outlying register got its own
-  buffer). Setup misses by 3.2 ps on one endpoint after the full reroute of
-  the second round. The top, whose ECO routed only its 90 changed nets,
-  passes every check but levels, which follows from the partition (setup
-  +32.1 ps, hold +9.6 ps). Flat timing misses by the same 3.2 ps inside
-  the partitions, with every port inside its budget.
-  signoff/pending is empty, since main is meant to pass every check; a
-  layout built from main has not yet passed them all. The next build, of
-  86e8bd3, stopped in the partition's first ECO round with DRT-1231 on an
-  SE pin of a net that the round had not changed; since 401b9cd the round's
-  detailed route runs in a session of its own and is tried again with such
-  a pin's net cleared, which routed that round with no violation
-  (runs/build_86e8bd3.rst).
+- Release 1.1's release bars: `make release` on 8290cf7 (the record of the
+  build of 401b9cd) had not ended when these figures were written;
+  `.ci/run` on the release commit and the tag v1.1 follow once it passes.
 - The partition's views read more slack at its inputs than flat timing (in
   release 1.0 up to 52.0 ps setup and 26.6 ps hold over a port group,
   runs/handoff_compare_release_1.0.rst). The characterization drops the
@@ -174,8 +162,9 @@ committed on `release-1.0` and the release bars run there:
 
 runs/release_1.0.rst has the steps with their times, the closure of the
 partition's rounds, both levels' figures, flat timing and what was not run.
-main holds release 1.0 with the rotation unit's fix, the Booth row tones and
-the record's tools; its layout is release 1.0's until it is rebuilt.
+Release 1.1 follows the same plan with `make release`, which runs the
+partition's release bars and then the top's, and stops if the record or the
+pending list differs from the commit; runs/release_1.1.rst has its build.
 
 ## Building and testing
 
@@ -197,8 +186,9 @@ rebuilds both levels from a clean checkout to GDS with their ECOs and the
 partition's views, runs the sign-off at both levels with `--record`, flat
 timing, the hand-off views with the LEF check and their comparison with flat
 timing, the partition's clock leaf report, the scan simulations and the own
-checks, with independent steps side by side and fixed thread counts (3 h 40
-min and 44 GB at its peak on 15 cores for release 1.0); its logs are in
+checks, with independent steps side by side and fixed thread counts (4 h 02
+min on 15 cores for the build of 401b9cd, with 6 GB of 47 GB left at its
+least, sampled every 15 s); its logs are in
 build/signoff_build, and `python3 flow/release_summary.py` tables them. Once
 the record is committed, `make release` applies the release bars at both
 levels, the partition first and the top once the partition's run has ended
@@ -218,7 +208,7 @@ from the commit). Other targets:
 | `make det_tile-views-early`, `det_tile-views-same` | the same views of the routed partition before its ECO rounds, for the top's early stages, and their comparison with the final views |
 | `make mimo_detector-place` | top synthesis, floorplan, power grid, placement and scan stitching |
 | `make mimo_detector-cts`, `-route`, `-gds` | the top's later stages |
-| `make mimo_detector-eco` | the scripted ECO on the routed top (the changed nets and the nets on pins whose access point moved are routed, every net again if that fails), then its final report and GDS |
+| `make mimo_detector-eco` | the scripted ECO on the routed top (the changed nets and the nets on pins whose access point moved are routed in a session of their own, tried again with the net of a pin without access, every net again if that fails), then its final report and GDS |
 | `make mimo_detector-small-image` | the small picture of the routed top |
 | `make coverage` | the sign-off's coverage check at both levels |
 | `make scan-sim-det_tile`, `scan-sim-mimo_detector` | scan shift simulation through every chain |
