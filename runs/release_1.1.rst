@@ -221,12 +221,21 @@ Release bars
 ``make release`` (flow/release_bars.sh) on 8290cf7, the partition with
 ``-j 8`` and then the top with ``-j 12``, started at 23:35.
 
-The runs had not ended when this record was committed.
+- ``signoff run signoff/det_tile.toml --release -j 8`` (23:35 to 23:54,
+  1,127 s): ``SIGNOFF PASS det_tile: 29 passed``, the record check among
+  them.
+- ``signoff run signoff/mimo_detector.toml --release -j 12`` (23:54 to
+  00:33, 2,366 s), started once the partition's run had ended:
+  ``SIGNOFF PASS mimo_detector: 30 passed``, levels and the record check
+  among them.
+
+Both levels are signed off, and signoff/pending is empty. ``.ci/run`` passed
+on 8290cf7 in a clean clone with an empty HOME, beside the release bars:
+19 of 19 steps in 1,165 s. 8290cf7 is tagged v1.1.
 
 Not run or not checked
 ----------------------
 
-- ``.ci/run`` has not been run on the release commit.
 - The top's sign-off and flat timing read the partition's final views and
   databases; the top's tree was balanced on the views before the
   partition's rounds, which agree with the final ones within 0.2 ps.

@@ -18,11 +18,12 @@ Release 1.1 is the layout that `make signoff` built in one run from a clean
 clone of commit 401b9cd, with build/ empty, in 4 h 02 min (14,516 s, every
 step passed). Both levels' sign-off runs with `--record` gave SIGNOFF PASS:
 the partition with 28 checks, rtl and clocks among them, and the top with
-29, levels among them. Its record is committed at 8290cf7, and
+29, levels among them. Its record is committed at 8290cf7 (tag v1.1), and
 runs/release_1.1.rst has the steps, the closure through the rounds and the
-figures beside release 1.0's. **The release bars (`make release`) were
-started on 8290cf7 and have not yet given their verdict, `.ci/run` has not
-run on it, and v1.1 is not tagged**, so release 1.1 is not signed off yet.
+figures beside release 1.0's. **Release 1.1 is signed off:** `make release`
+on 8290cf7 gave SIGNOFF PASS with `--release` at both levels (the partition
+with 29 checks, the top with 30), with signoff/pending empty, and `.ci/run`
+passed on it in a clean clone with an empty HOME (19 of 19 steps, 1,165 s).
 
 Release 1.0 (tag v1.0, branch `release-1.0`, runs/release_1.0.rst) was built
 the same way from 6b22615 in 3 h 40 min. It was not signed off: the
@@ -50,8 +51,8 @@ uncertainty.
 | Flat timing | slack >= 0, every port inside its revised budget | func SS +6.4 ps, hold +6.2 ps (func FF), shift met; every port inside, with 96.4 ps (max side) and 21.0 ps (min side) to spare | `make flat-timing` |
 | Throughput | >= 354 M tones/s | 354.23 M tones/s | bench run `workload` |
 | Latency | <= 48 cycles | 42 cycles, every run | all twelve bench runs |
-| Coverage | 90% of lines and branches | partition: pass (3 of 3 items; the percentages were not kept from the record run), top 100% and 99.6% | sign-off's coverage check |
-| Mutants | 85% of 30, 70% of 20 control | partition: pass (2 of 2 items; percentages not kept), top 90% and 95% | sign-off's mutants check, doc/coverage.rst |
+| Coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.6% | sign-off's coverage check (the partition's figures from its `--release` run) |
+| Mutants | 85% of 30, 70% of 20 control | partition 86.7% and 95%, top 90% and 95% | sign-off's mutants check (the partition's figures from its `--release` run), doc/coverage.rst |
 | Static IR drop, partition | <= 1% | 0.45% | partition sign-off |
 | Static IR drop, top | <= 2% | 1.59% at 27 VDD and 28 VSS bumps | top sign-off |
 | Slew, capacitance | within Liberty and SDC limits | both levels pass the electrical check | sign-off runs |
@@ -62,7 +63,7 @@ uncertainty.
 | DRC, LVS | clean | both levels: drc, lvs and routing pass | sign-off runs |
 | RTL against layout | the final netlist matches the RTL | both levels pass (partition 7 of 7, top 6 of 6) | sign-off's rtl check |
 | Scan | every chain shifts | 8 of 8 chains at both levels (999 flops a partition chain, 4,521 elements a top chain) | `make scan-sim-det_tile`, `scan-sim-mimo_detector` |
-| Release bars | SIGNOFF PASS at both levels | record runs: SIGNOFF PASS at both levels; `--release` runs not yet ended | runs/release_1.1.rst |
+| Release bars | SIGNOFF PASS at both levels | SIGNOFF PASS with `--release` at both levels (29 and 30 checks) | runs/release_1.1.rst |
 
 The subsystem is about 350,000 cells rather than the 112,000 first estimated:
 the partition measured 99,447 cells with `NUM_ENGINES` at its minimum of 2,
@@ -101,16 +102,15 @@ Closed:
   the net of a pin that the router finds without access (the partition's
   first round needed one retry; its second round and the top's 90 changed
   nets routed at the first try, without the every-net fallback).
-- The build of 401b9cd: SIGNOFF PASS at both levels in the `--record` runs,
+- Release 1.1 (v1.1, 8290cf7): SIGNOFF PASS with `--release` at both
+  levels. Its build, of 401b9cd: SIGNOFF PASS in the `--record` runs,
   flat timing PASS, scan 8 of 8 chains at both levels, LEF check PASS, own
   checks 53 of 53 (runs/release_1.1.rst).
 - Hand-off views from the build (`make handoff`, LEF CHECK PASS),
   integration notes and both budget tables.
-- CI: `.ci/run` passed in a clean clone of 1aad3b6 with an empty HOME (19
-  steps, 883 s). On this tree we ran its sign-off part (`--only
-  lock,design,bench,mutants,coverage` at both levels: pass, mutants 86.7%
-  and 95% in the partition, 90% and 95% at the top) and `make
-  own-checks-bad`, not the whole of `.ci/run`.
+- CI: `.ci/run` passed in a clean clone of 8290cf7 (release 1.1's record)
+  with an empty HOME: 19 of 19 steps in 1,165 s (19 min 24 s), run beside
+  the release bars.
 
 RTL freeze: the RTL of commit 4657c0f is frozen. Later RTL changes, each with
 its reason: a497d78 (slot 0's valid as a constant; the sign-off's rtl check),
@@ -125,12 +125,10 @@ registers in variables of their own; the sign-off's rtl check on release
 
 Open:
 
-- Release 1.1's release bars: `make release` on 8290cf7 (the record of the
-  build of 401b9cd) had not ended when these figures were written;
-  `.ci/run` on the release commit and the tag v1.1 follow once it passes.
 - The partition's views read more slack at its inputs than flat timing (in
   release 1.0 up to 52.0 ps setup and 26.6 ps hold over a port group,
-  runs/handoff_compare_release_1.0.rst). The characterization drops the
+  runs/handoff_compare_release_1.0.rst; in release 1.1 up to 50.1 ps setup
+  and 29.0 ps hold, runs/release_1.1.rst). The characterization drops the
   SDC's derates and writes scalar checks; flat timing stays the reference
   for partition ports until views that bound it are released.
 - The partition and the top carry no spare cells yet.
