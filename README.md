@@ -132,6 +132,13 @@ Open:
   SDC's derates and writes scalar checks; flat timing stays the reference
   for partition ports until views that bound it are released.
 - The partition and the top carry no spare cells yet.
+- Release 1.2 (views that bound flat timing, spare cells at both levels) is
+  on the branch `release-1.2`. Its first `make signoff`, of b4e28c5
+  (runs/build_b4e28c5.rst on that branch), passed the partition's sign-off
+  and the views' comparison at SS, TT and FF, and failed the top's clocks
+  check on the spare tap, the min-side budget of 22 partition outputs in
+  flat timing and the scan simulations' count of spare flops (a fault of the
+  check, fixed on the branch). It is not released.
 - Weakness: in the LLR lanes, 2 single-bit faults of Booth row 7 and 120 of
   row 8 stay unseen by the bench in the lane probe (doc/coverage.rst).
 
