@@ -138,9 +138,15 @@ Open:
   and the views' comparison at SS, TT and FF, and failed the top's clocks
   check on the spare tap, the min-side budget of 22 partition outputs in
   flat timing and the scan simulations' count of spare flops (a fault of the
-  check, fixed on the branch). It is not released.
-- Weakness: in the LLR lanes, 2 single-bit faults of Booth row 7 and 120 of
-  row 8 stay unseen by the bench in the lane probe (doc/coverage.rst).
+  check, fixed on the branch). The top's faults are fixed on the branch and
+  shown on the top run again from its tree stage on that build's partition
+  (runs/trial_top_b4e28c5.rst on that branch: flat timing, scan simulation,
+  clocks and the views' comparison pass). It is not released, and needs a
+  second full `make signoff` and the release bars.
+- Weakness: in the LLR lanes of this release, 2 single-bit faults of Booth
+  row 7 and 120 of row 8 stay unseen by the bench in the lane probe
+  (doc/coverage.rst). The branch `release-1.2` shows every fault of rows 0
+  to 8 but the 24 of row 8's constant bit, which no tone can show.
 
 ## Release
 
