@@ -141,8 +141,13 @@ Open:
   check, fixed on the branch). The top's faults are fixed on the branch and
   shown on the top run again from its tree stage on that build's partition
   (runs/trial_top_b4e28c5.rst on that branch: flat timing, scan simulation,
-  clocks and the views' comparison pass). It is not released, and needs a
-  second full `make signoff` and the release bars.
+  clocks and the views' comparison pass). Its second `make signoff`, of
+  14448ad (runs/build_14448ad.rst on that branch), passed the partition's
+  sign-off, both scan simulations and flat timing, and failed only the top's
+  clocks check, on one register that the tree builder hung on a branch net
+  (port skew 53.9 ps against 47.05 ps); the fix is on the branch (e9d7338),
+  shown at the tree stage only. It is not released, and needs a `make
+  signoff` that passes and the release bars.
 - Weakness: in the LLR lanes of this release, 2 single-bit faults of Booth
   row 7 and 120 of row 8 stay unseen by the bench in the lane probe
   (doc/coverage.rst). The branch `release-1.2` shows every fault of rows 0
