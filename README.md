@@ -145,8 +145,10 @@ Open:
   14448ad (runs/build_14448ad.rst on that branch), passed the partition's
   sign-off, both scan simulations and flat timing, and failed only the top's
   clocks check, on one register that the tree builder hung on a branch net
-  (port skew 53.9 ps against 47.05 ps); the fix is on the branch (e9d7338),
-  shown at the tree stage only. It is not released, and needs a `make
+  (port skew 53.9 ps against 47.05 ps), and `make handoff-compare`, which
+  missed its 5 ps bar by 0.2 ps at one group (`u_tile3`'s LLR outputs, setup
+  at FF). The tree fix is on the branch (e9d7338), shown at the tree stage
+  only; the comparison's miss is not traced yet. It is not released, and needs a `make
   signoff` that passes and the release bars.
 - Weakness: in the LLR lanes of this release, 2 single-bit faults of Booth
   row 7 and 120 of row 8 stay unseen by the bench in the lane probe
