@@ -147,9 +147,15 @@ Open:
   clocks check, on one register that the tree builder hung on a branch net
   (port skew 53.9 ps against 47.05 ps), and `make handoff-compare`, which
   missed its 5 ps bar by 0.2 ps at one group (`u_tile3`'s LLR outputs, setup
-  at FF). The tree fix is on the branch (e9d7338), shown at the tree stage
-  only; the comparison's miss is not traced yet. It is not released, and needs a `make
-  signoff` that passes and the release bars.
+  at FF). Both are fixed on the branch (e9d7338; 5e05d0f, whose output arc
+  correction is traced in runs/handoff_views_cause.rst there). Its third
+  `make signoff`, of 5e05d0f (runs/build_5e05d0f.rst on that branch, 3 h
+  41 min), passed 20 of 21 steps, `make handoff-compare` among them (largest
+  excess 3.1 ps), and failed only the top's clocks check, at the reset
+  synchronizer's second stage, which the tree stage's leaf rule skipped as
+  no scan flop (121.6 ps of clock slew at TT). The fix (df8192b) passes the
+  clocks check on that build's top routed again (run t18). It is not
+  released, and needs a `make signoff` that passes and the release bars.
 - Weakness: in the LLR lanes of this release, 2 single-bit faults of Booth
   row 7 and 120 of row 8 stay unseen by the bench in the lane probe
   (doc/coverage.rst). The branch `release-1.2` shows every fault of rows 0
