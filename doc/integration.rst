@@ -456,8 +456,11 @@ add. Each copy's power is drawn at its M6 supply pins in the top's analysis.
      - det_tile run 5, sign-off
    * - Top, fed at the M9 bumps over the L
      - 2%
-     - within 2% in the sign-off's ir check at 27 VDD and 28 VSS bumps; the
-       flow's analysis with the partitions' current 8.7 mV VDD (1.25%) and
+     - within 2% in the sign-off's ir check. The figure holds for copper
+       pillars at a 60 um pitch with 30 um pads, VDD and VSS in a
+       checkerboard, one column on the die's vertical axis and the band's
+       lowest row just above the notch (27 VDD and 28 VSS bumps over the L).
+       The flow's analysis with the partitions' current 8.7 mV VDD (1.25%) and
        10.4 mV VSS (1.49%); run 9,
        before the grid was derived from the current: 11.6% VDD, 8.3% VSS
      - mimo_detector run 12
@@ -630,7 +633,8 @@ in the notch. It is a valid/ready interface.
 
 The outputs come straight from flip-flops, and ``llr_valid`` is low for at
 least one cycle after each transfer, so the port gives at most one word every
-2 cycles. The specification's budget is 330 ps of external delay in both
+2 cycles. A word is offered 42 cycles after its tone's acceptance or, if that
+is later, at the second edge after the previous transfer. The specification's budget is 330 ps of external delay in both
 directions. flow/mimo_detector/pins.tcl puts the 147 pins on M4 at the notch
 edge (x = 235.008 um for the fixed outline), on every 8th track downwards from
 2 um below the band. In run 9 of the top they ran from just below 347.38 um

@@ -105,7 +105,9 @@ Top level ``mimo_detector``
 
 That makes 351 signal pins. ``llr_valid`` is low for at least one cycle after
 each transfer, so the LLR port delivers at most one word every 2 cycles, which
-is above the tiles' rate of one word every 3 cycles. The port budgets in ``func`` are the
+is above the tiles' rate of one word every 3 cycles. A word is offered 42
+cycles after its tone's acceptance or, if that is later, at the second edge
+after the previous transfer. The port budgets in ``func`` are the
 specification's: observations 375 ps, factor loads 470 ps and LLRs 330 ps of
 external delay in both directions, scan ports 30% of the period.
 
@@ -192,12 +194,17 @@ The partition relies on three rules, which ``mimo_detector`` keeps and
 
 - Two ``tone_valid`` cycles are at least 12 cycles apart.
 - ``fac_valid`` and ``tone_valid`` are never high in the same cycle, so an
-  SRAM bank is never read and written at one edge.
+  SRAM bank is never read and written at one edge. A tone reads the word
+  written by the last ``fac_valid`` at its address sampled before its own
+  ``tone_valid``; a later write does not reach it.
 - ``llr_valid`` is never refused: the top holds a free merge entry for every
   admitted tone.
 
 The partition's latency is fixed. ``llr_valid`` rises 33 cycles after the
-edge at which ``tone_valid`` was sampled, and stays high for one cycle.
+edge at which ``tone_valid`` was sampled, and stays high for one cycle. A reset
+drops the tones in flight: from the second edge after the boundary samples
+``rst_n`` low, ``llr_valid`` stays low until a tone sampled after the reset is
+due.
 
 Registers
 ---------

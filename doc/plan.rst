@@ -334,8 +334,9 @@ No ready signal and no credit crosses the spine. A tile never stalls, and its
 latency is fixed. The top admits a tone to tile k only if:
 
 - at least 12 cycles have passed since the last tone admitted to tile k
-- fewer than 4 tones admitted to tile k have not yet left ``llr_data``,
-  counting the words that left at earlier edges
+- fewer than 4 tones admitted to tile k are still in the merge, where a word
+  that leaves ``llr_data`` at edge D frees its entry for an acceptance from
+  edge D + 2
 - no factor load is pending or under way
 
 Acceptance and admission are the same event. ``obs_ready`` is registered and
@@ -352,25 +353,28 @@ Each admitted tone carries the configuration in force at its acceptance on
 The merge delivers words in admission order.
 
 At a symbol boundary whose tone count is not a multiple of four, the next
-symbol's first tone waits up to 9 cycles for tile 0. A source sending one
+symbol's first tone waits up to 9 cycles for tile 0 beyond the cycle that
+every tone waits. A source sending one
 tone every 3 cycles then falls behind by that much and catches up only in the
 gap between symbols (the guard interval), so it needs a small queue.
 
 A factor load is the window from a word with ``fac_first`` to a word with
 ``fac_last``, and both flags may be on one word. No tone is admitted after the
 edge at which a word with ``fac_first`` is first offered, and a tone taken at
-that edge comes before the load. The first word of the load is taken no sooner
-than 6 cycles after the last admission, also when a discarded word comes just
-before it. ``fac_ready`` then stays high, one
-word a cycle, until the word with ``fac_last`` is taken, and admission reopens
-in the next cycle. Word j of
+that edge comes before the load. The first word of the load is taken at the
+first edge that is after the first offer of ``fac_first`` and at least 6
+cycles after the last admission (one edge later if a discarded tone is taken
+at the edge of the first offer), also when a discarded word comes just before
+it. ``fac_ready`` then stays high, one word a cycle, until the word with
+``fac_last`` is taken, and is low in the cycle after, in which admission
+reopens. Word j of
 the window goes to tile j mod 4 at address j div 4, and the count wraps after
 4096 words. A ``fac_first`` inside a window starts the count again.
 
 Outside a window, a factor word without ``fac_first`` is taken and discarded,
 one word every 2 cycles, as on the observation port.
-A tone offered while a load is pending or under way is not taken until the
-word with ``fac_last`` has been taken.
+A tone offered while a load is pending or under way, also a tone that will be
+discarded, is not taken until the word with ``fac_last`` has been taken.
 
 After a reset, tones are taken and discarded until a tone with ``obs_first``,
 so a symbol cut by a reset never mixes with the next one. Configuration words
@@ -388,10 +392,10 @@ edge and the word is transferred at the next one.
 
 The specification's 48 cycles run from input to output, and on a valid/ready
 port the input is the accepting edge. A tone that the source offers while
-``obs_ready`` is low waits at the source: after a 234-tone symbol at one tone
-every 3 cycles, the next symbol's first tone can wait up to 9 cycles for tile
-0 (see Flow control), so its word leaves up to 51 cycles after it was first
-offered and 42 after it was accepted. The bench counts from acceptance.
+``obs_ready`` is low waits at the source: after a symbol of 4n + 1 tones at
+one tone every 3 cycles, the next symbol's first tone is taken up to 10 cycles
+after the edge that first samples it (see Flow control), so its word leaves up
+to 52 cycles after that edge and 42 after it was accepted. The bench counts from acceptance.
 
 .. list-table::
    :header-rows: 1
@@ -693,7 +697,7 @@ Grid
   each net's strap lies within 1.6 um of that net's pins in both partition
   rows.
 - **Bumps.** Copper pillars at a 60 um pitch with 30 um pads, VDD and VSS in
-  a checkerboard, 31 of each over the L. One column stands on the die's
+  a checkerboard, 27 VDD and 28 VSS over the L. One column stands on the die's
   vertical axis, which puts a column within 1.4 um of each partition's center
   line, and the rows are placed so that the pads of the band's lowest row just
   clear the notch. With the array centered on the die instead, u_tile1 lost

@@ -54,7 +54,7 @@ uncertainty.
 | Coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.6% | sign-off's coverage check (the partition's figures from its `--release` run) |
 | Mutants | 85% of 30, 70% of 20 control | partition 86.7% and 95%, top 90% and 95% | sign-off's mutants check (the partition's figures from its `--release` run), doc/coverage.rst |
 | Static IR drop, partition | <= 1% | 0.45% | partition sign-off |
-| Static IR drop, top | <= 2% | 1.59% at 27 VDD and 28 VSS bumps | top sign-off |
+| Static IR drop, top | <= 2% | 1.59% at 27 VDD and 28 VSS bumps, copper pillars at a 60 um pitch | top sign-off |
 | Slew, capacitance | within Liberty and SDC limits | both levels pass the electrical check | sign-off runs |
 | Power | | partition 61.33 mW, top 253.61 mW at TT on the workload | runs/signoff.csv |
 | Partition cells | 170,000 at most (twice a planned 85,000) | 84,713 at sign-off without buffers and ties, 91,937 at synthesis, 105,094 placed | partition sign-off |
