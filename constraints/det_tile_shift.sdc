@@ -1,12 +1,14 @@
-# SHIFT CLOCK AND PORT BUDGETS
+# TEST CLOCK AND PORT BUDGETS
 # Data ports keep 30% of the period. A scan port between two partitions passes
 # the top's lockup latch, which opens at the half cycle, so it gets 60%.
+# scan_en and test_mode come from the top's ports through buffers alone, so the
+# partition's side holds the top's 30% and the top's tree: 60% too.
 set period 10000
 array set port_delay {
   tone     3000
   factor   3000
   reset    3000
-  test     3000
+  test     6000
   scan_in  6000
   llr      3000
   scan_out 6000
@@ -19,7 +21,9 @@ array set port_early {
 source constraints/det_tile_clock.sdc
 
 # SCAN CONTROLS
-# Shift mode holds the scan enable and the test mode high.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# A scan test runs wholly under the 10 ns clock, and scan_en falls for each
+# capture and rises for the next shift, so this mode leaves it free and times
+# it into every SE pin and clock gate like a data input. test_mode is unread
+# in the partition.
 
 source constraints/det_tile_ports.sdc

@@ -5,6 +5,7 @@ set port_budgets func
 # Scan shift and test bypass are off in functional operation.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+set reset_bypass 0
 
 source constraints/mimo_detector_common.sdc
 

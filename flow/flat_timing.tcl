@@ -105,6 +105,30 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
   -digits 1 > $out/hold.rpt
 
+# SCAN ENABLE
+# scan_en's worst paths to the scan flops' SE pins and to the clock gates' test enables. A mode that holds
+# scan_en by case analysis has none.
+set gate_enables {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  lappend gate_enables [get_pins [get_full_name $gate]/SE]
+}
+set flop_enables {}
+foreach flop [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+  lappend flop_enables [get_pins [get_full_name $flop]/SE]
+}
+set report [open $out/scan_enable.rpt w]
+puts $report "scan_en in mode $mode at $corner: [llength $flop_enables] scan flop SE pins, [llength $gate_enables] clock gate SE pins\n"
+close $report
+foreach {loads name} [list $flop_enables "scan flops" $gate_enables "clock gates"] {
+  foreach side {max min} {
+    set report [open $out/scan_enable.rpt a]
+    puts $report "=== to the $name, [expr {$side eq "max" ? "setup" : "hold"}]"
+    close $report
+    report_checks -from [get_ports scan_en] -to $loads -path_delay $side -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1 >> $out/scan_enable.rpt
+  }
+}
+
 # MEAN CLOCK ARRIVAL
 # Each level's registers are averaged as the port budgets define it, with the helper that the SDC has
 # loaded. Ideal clocks arrive at 0.

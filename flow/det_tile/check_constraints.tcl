@@ -17,18 +17,11 @@ foreach line [split $sdc_log "\n"] {
 }
 
 # UNCONSTRAINED ENDPOINTS
-# Not for the shift mode: OpenSTA passes no clock edge through the kit's ICG
-# while its test enable is held at 1, so the gated registers are unclocked
-# there in this timer, though not in sign-off's.
-if {[info exists ::env(CHECK_ENDPOINTS)] && !$::env(CHECK_ENDPOINTS)} {
-  set setup_log ""
-} else {
-  estimate_parasitics -placement
-  utl::teeStringBegin
-  check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay \
-    -multiple_clock -no_clock -loops -generated_clocks
-  set setup_log [utl::teeStringEnd]
-}
+estimate_parasitics -placement
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay \
+  -multiple_clock -no_clock -loops -generated_clocks
+set setup_log [utl::teeStringEnd]
 foreach line [split [string trim $setup_log] "\n"] {
   if {[string trim $line] ne ""} {
     lappend failures "check_setup: $line"

@@ -188,8 +188,7 @@ det_tile-ci: det_tile-synth
 
 DET_TILE_CHECK_ODB    ?= $(DET_TILE_RESULTS)/3_place.odb
 DET_TILE_CHECK_PLACED ?= 1
-DET_TILE_CHECK_SDC    ?= constraints/det_tile.sdc constraints/det_tile_func.sdc
-DET_TILE_SHIFT_SDC    ?= constraints/det_tile_shift.sdc
+DET_TILE_CHECK_SDC    ?= constraints/det_tile.sdc constraints/det_tile_func.sdc constraints/det_tile_shift.sdc
 DET_TILE_CHECK_CASE   ?=
 DET_TILE_CHECK = DET_TILE_ODB=$(DET_TILE_CHECK_ODB) CHECK_CASE=$(DET_TILE_CHECK_CASE) $(DET_TILE_OPENROAD)
 
@@ -197,7 +196,6 @@ det_tile-checks:
 	for sdc in $(DET_TILE_CHECK_SDC); do \
 	  CHECK_SDC=$$sdc $(DET_TILE_CHECK) flow/det_tile/check_constraints.tcl || exit 1; \
 	done
-	CHECK_SDC=$(DET_TILE_SHIFT_SDC) CHECK_ENDPOINTS=0 $(DET_TILE_CHECK) flow/det_tile/check_constraints.tcl
 	$(DET_TILE_CHECK) flow/det_tile/check_macros.tcl
 	CHECK_PLACED=$(DET_TILE_CHECK_PLACED) $(DET_TILE_CHECK) flow/det_tile/check_supply.tcl
 

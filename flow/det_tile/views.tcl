@@ -2,10 +2,12 @@ source flow/det_tile/setup.tcl
 
 # TIMING VIEW OF ONE CORNER
 # The SDC is read without its input drivers, because write_timing_model would
-# add the driver's delay to every arc of the view.
+# add the driver's delay to every arc of the view, and with scan_en's setup
+# timed, so that the top's shift mode has its arcs.
 # A routed database brings its extracted SPEF and a built tree, so the port
 # budgets are set against the tree's mean arrival.
 set ::ideal_drivers 1
+set ::timing_view 1
 set spef [expr {[info exists ::env(DET_TILE_VIEW_SPEF)] ? $::env(DET_TILE_VIEW_SPEF) : ""}]
 if {$spef ne ""} {
   read_spef $spef
