@@ -77,10 +77,12 @@ First review
        hold on scan paths behind the gates.
      - high
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free. The
-       sign-off modes apply the case analysis.
-     - sign-off timing in mode ``shift`` at FF at both levels and
-       ``make scan-sim-det_tile`` and ``scan-sim-mimo_detector`` (partition
-       run 4: shift met at FF, every chain shifts; the top is not routed yet)
+       sign-off's ``func`` holds both at 0, and ``shift`` holds only
+       ``test_mode`` at 1, so ``scan_en`` is timed there into every SE pin
+       and clock gate.
+     - sign-off timing in mode ``shift`` at SS and FF at both levels,
+       ``make scan-enable-report`` and ``make scan-sim-det_tile`` and
+       ``scan-sim-mimo_detector``
    * - R7
      - Four SRAMs cannot stand in a row along the far edge with their pins
        facing the spine. One behind another, the outer macros' nets cross the
@@ -175,6 +177,20 @@ These came from runs, not from reading the plan.
        that the partitions' ``scan_in`` pins match between the RTL and the
        netlist.
      - ``make flat-timing`` at SS in ``func``
+   * - F3
+     - Both levels' ``shift`` held ``scan_en`` at 1, so no sign-off run timed
+       a transition of ``scan_en`` into an SE pin or a clock gate, and the
+       capture state (``test_mode`` 1, ``scan_en`` 0) was in no mode. The
+       top false-pathed the hold of ``rst_n`` in every mode, though behind
+       the synchronizer's bypass it is data on ``clk``.
+     - medium
+     - ``shift`` holds only ``test_mode`` and times ``scan_en`` with the scan
+       ports' budget, and the partition's side of ``scan_en`` is 60%. In
+       test mode ``rst_n`` is timed through the bypass like a scan port, and
+       only its paths into and through the synchronizer's stages keep the
+       bound without hold.
+     - sign-off timing in ``shift`` at both levels, ``make flat-timing`` and
+       ``make scan-enable-report``
 
 
 Review of the shared-multiplier LLR unit

@@ -89,11 +89,13 @@ Top level ``mimo_detector``
    * - ``scan_en``
      - in
      - 1
-     - scan shift enable, 0 in ``func``, 1 in ``shift``
+     - scan shift enable, 0 in ``func``; in ``shift`` 1 while the chains
+       shift and 0 for each capture
    * - ``test_mode``
      - in
      - 1
-     - test mode, 0 in ``func``, 1 in ``shift``
+     - test mode, 0 in ``func``, 1 in ``shift``; bypasses the reset
+       synchronizer
    * - ``scan_in``
      - in
      - 8

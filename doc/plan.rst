@@ -33,7 +33,8 @@ Levels, clocks and modes
      - 941 ps in ``func``, 10 ns in ``shift``
    * - Modes
      - ``func``, ``shift``
-     - ``shift`` holds ``scan_en`` and ``test_mode`` at 1, ``func`` at 0
+     - ``func`` holds ``scan_en`` and ``test_mode`` at 0, ``shift`` holds
+       ``test_mode`` at 1 and times ``scan_en``
    * - Reset
      - ``rst_n``
      - active low, asynchronous assertion at the top
@@ -620,10 +621,17 @@ its driver gets a leaf buffer of its own halfway along. Clusters span at most
 lists every clock net's worst slew at the typical corner, so the margin of
 every leaf under the limit is on record.
 
-The kit's ICG passes no edge in the timer while its enable or test enable is
-held at 1. The flow's constraints therefore leave ``scan_en`` and
-``test_mode`` free so that shift-mode hold is repaired, and the sign-off modes
-apply the case analysis.
+A scan test runs wholly under the 10 ns clock with ``test_mode`` at 1, and
+``scan_en`` falls for each capture and rises for the next shift. The mode
+``shift`` therefore holds only ``test_mode``, and times ``scan_en`` into every
+SE pin and clock gate with the scan ports' 30% of the period. In test mode
+``rst_n`` reaches the top's synchronous resets through the bypass as data, so
+``shift`` times that path too, hold included, and bounds only the paths into
+and through the synchronizer's stages. ``func`` holds both controls at 0.
+The flow's single SDC at 941 ps leaves ``scan_en`` and ``test_mode`` free,
+since the kit's ICG passes no edge in the timer while its test enable is held
+at 1, and times only their hold, which the repair then covers for both
+modes.
 
 Power
 -----
@@ -905,5 +913,5 @@ of its chains that cross the partitions' ports: an entry register for each
 clock is low, where a chain leaves a partition. The flow places each latch
 beside the pin that it feeds and stitches the top's own segment after
 placement. Shift runs at 100 MHz in the
-mode ``shift``. ``test_mode`` bypasses the reset synchronizer and holds no
-functional state. Clock gates open on ``scan_en``.
+mode ``shift``, which covers capture too. ``test_mode`` bypasses the reset
+synchronizer and holds no functional state. Clock gates open on ``scan_en``.

@@ -37,7 +37,7 @@ FLAT_ENV = FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPE
 FLAT_TIME = /usr/bin/time -f "elapsed_s %e\nmax_rss_kb %M"
 FLAT_STA = sta -no_init -no_splash -threads $(FLAT_THREADS) -exit
 
-.PHONY: flat-inputs flat-timing flat-timing-bad
+.PHONY: flat-inputs flat-timing flat-timing-bad scan-enable-report
 
 flat-inputs:
 	mkdir -p $(FLAT_INPUTS)
@@ -64,6 +64,26 @@ flat-timing: $(FLAT_WRITE_INPUTS)
 	done
 	python3 flow/flat_report.py --runs $(FLAT_OUT) --stage $(FLAT_STAGE) --modes $(FLAT_MODES) \
 	  --corners $(FLAT_CORNERS) $(if $(filter 1,$(FLAT_STRICT)),--strict)
+
+# SCAN ENABLE AT EACH LEVEL
+# scan_en's worst setup and hold paths on each routed level, to its scan flops, its clock gates and, at the
+# top, the partitions' scan_en pins on their views, one session a corner.
+SCAN_ENABLE_OUT = $(BUILD)/scan_enable
+SCAN_ENABLE_MODE ?= shift
+SCAN_ENABLE_VIEWS ?= $(BUILD)/det_tile/views
+
+scan-enable-report:
+	@mkdir -p $(SCAN_ENABLE_OUT)
+	@for level in det_tile mimo_detector; do \
+	  for corner in SS TT FF; do \
+	    run=$(SCAN_ENABLE_OUT)/$${level}_$(SCAN_ENABLE_MODE)_$$corner; \
+	    SCAN_LEVEL=$$level SCAN_MODE=$(SCAN_ENABLE_MODE) SCAN_CORNER=$$corner SCAN_OUT=$$run.rpt \
+	      SCAN_NETLIST=$(BUILD)/$$level/results/6_final.v SCAN_SPEF=$(BUILD)/$$level/results/6_final.spef \
+	      SCAN_VIEWS=$(SCAN_ENABLE_VIEWS) $(FLAT_STA) flow/scan_enable_report.tcl > $$run.log 2>&1 || \
+	      { tail -5 $$run.log; echo "scan enable: $$level $$corner stopped, see $$run.log"; exit 1; }; \
+	    grep "^Scan enable" $$run.log; \
+	  done; \
+	done
 
 # BAD INPUTS
 # Each case must stop the session, on the fault it was made with. The good inputs are those that

@@ -237,6 +237,7 @@ from the commit). Other targets:
 | `make coverage` | the sign-off's coverage check at both levels |
 | `make scan-sim-det_tile`, `scan-sim-mimo_detector` | scan shift simulation through every chain |
 | `make flat-timing` | flat timing in sta, one session per corner and mode |
+| `make scan-enable-report` | `scan_en`'s worst setup and hold paths on each routed level in `shift` at SS, TT and FF, to the scan flops, the clock gates and, at the top, the partitions (build/scan_enable) |
 | `make own-checks`, `own-checks-bad`, `xcheck` | SLVT share, floorplan items, scan links, four-state run |
 | `make spine-rule-bad`, `spine-rule-good` | the spine's return-rule assertion on a late far pair, and on the real spine |
 | `make power-bumps`, `power-bumps-check` | the top's bump feed points for the sign-off, and their check against the layout |
