@@ -18,14 +18,14 @@ Release 1.1 is the layout that `make signoff` built in one run from a clean
 clone of commit 401b9cd, with build/ empty, in 4 h 02 min (14,516 s, every
 step passed). Both levels' sign-off runs with `--record` gave SIGNOFF PASS:
 the partition with 28 checks, rtl and clocks among them, and the top with
-29, levels among them. Its record is committed at 8290cf7 (tag v1.1), and
+29, levels among them. Its record is committed at 8290cf7, and
 runs/release_1.1.rst has the steps, the closure through the rounds and the
 figures beside release 1.0's. **Release 1.1 is signed off:** `make release`
 on 8290cf7 gave SIGNOFF PASS with `--release` at both levels (the partition
 with 29 checks, the top with 30), with signoff/pending empty, and `.ci/run`
 passed on it in a clean clone with an empty HOME (19 of 19 steps, 1,165 s).
 
-Release 1.0 (tag v1.0, branch `release-1.0`, runs/release_1.0.rst) was built
+Release 1.0 (merged at 6dbbf22, runs/release_1.0.rst) was built
 the same way from 6b22615 in 3 h 40 min. It was not signed off: the
 partition failed rtl, since synthesis named the rotation unit's unpacked
 register arrays after their first element and the comparison paired 176
@@ -102,7 +102,7 @@ Closed:
   the net of a pin that the router finds without access (the partition's
   first round needed one retry; its second round and the top's 90 changed
   nets routed at the first try, without the every-net fallback).
-- Release 1.1 (v1.1, 8290cf7): SIGNOFF PASS with `--release` at both
+- Release 1.1 (8290cf7): SIGNOFF PASS with `--release` at both
   levels. Its build, of 401b9cd: SIGNOFF PASS in the `--record` runs,
   flat timing PASS, scan 8 of 8 chains at both levels, LEF check PASS, own
   checks 53 of 53 (runs/release_1.1.rst).
@@ -133,33 +133,11 @@ Open:
   for partition ports until views that bound it are released.
 - The partition and the top carry no spare cells yet.
 - Release 1.2 (views that bound flat timing, spare cells at both levels) is
-  on the branch `release-1.2`. Its first `make signoff`, of b4e28c5
-  (runs/build_b4e28c5.rst on that branch), passed the partition's sign-off
-  and the views' comparison at SS, TT and FF, and failed the top's clocks
-  check on the spare tap, the min-side budget of 22 partition outputs in
-  flat timing and the scan simulations' count of spare flops (a fault of the
-  check, fixed on the branch). The top's faults are fixed on the branch and
-  shown on the top run again from its tree stage on that build's partition
-  (runs/trial_top_b4e28c5.rst on that branch: flat timing, scan simulation,
-  clocks and the views' comparison pass). Its second `make signoff`, of
-  14448ad (runs/build_14448ad.rst on that branch), passed the partition's
-  sign-off, both scan simulations and flat timing, and failed only the top's
-  clocks check, on one register that the tree builder hung on a branch net
-  (port skew 53.9 ps against 47.05 ps), and `make handoff-compare`, which
-  missed its 5 ps bar by 0.2 ps at one group (`u_tile3`'s LLR outputs, setup
-  at FF). Both are fixed on the branch (e9d7338; 5e05d0f, whose output arc
-  correction is traced in runs/handoff_views_cause.rst there). Its third
-  `make signoff`, of 5e05d0f (runs/build_5e05d0f.rst on that branch, 3 h
-  41 min), passed 20 of 21 steps, `make handoff-compare` among them (largest
-  excess 3.1 ps), and failed only the top's clocks check, at the reset
-  synchronizer's second stage, which the tree stage's leaf rule skipped as
-  no scan flop (121.6 ps of clock slew at TT). The fix (df8192b) passes the
-  clocks check on that build's top routed again (run t18). It is not
-  released, and needs a `make signoff` that passes and the release bars.
+  deferred. Its builds and fixes were made on a branch that is not part of
+  this repository, so none of them is recorded or claimed here.
 - Weakness: in the LLR lanes of this release, 2 single-bit faults of Booth
   row 7 and 120 of row 8 stay unseen by the bench in the lane probe
-  (doc/coverage.rst). The branch `release-1.2` shows every fault of rows 0
-  to 8 but the 24 of row 8's constant bit, which no tone can show.
+  (doc/coverage.rst).
 
 ## Release
 
@@ -169,7 +147,7 @@ levels. The build ran from 01:18 to 04:59 UTC. Its two sign-off steps stopped
 at once, since the script asked the sign-off to record and apply the release
 bars in one run, which it refuses; we fixed the script and ran both steps as
 it now runs them, on the same build. The records and the pending list were
-committed on `release-1.0` and the release bars run there:
+committed (341318c) and the release bars run on them:
 
 - `signoff run signoff/det_tile.toml -j 4 --release` (05:10 to 05:45):
   SIGNOFF FAIL, 28 checks pass (the record check among them), rtl fails
