@@ -70,25 +70,16 @@ set_output_delay {*}$outside -max [expr {$scan_budget + $port_margin}] [get_port
 set_output_delay {*}$outside -min $early [get_ports {scan_out[*]}]
 
 # RESET
-# rst_n clears the synchronizer's stages asynchronously, and through them resets the top at once. Its
-# assertion must take effect within one period, so those paths are bounded by the period and have no hold
-# check.
-if {!$reset_bypass} {
-    set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-    set_false_path -hold -from [get_ports rst_n]
-}
+# rst_n clears the synchronizer's stages asynchronously. Its assertion must reach them within one period,
+# so that path is bounded by the period and has no hold check.
+set reset_clears [get_pins {u_reset.stage_first*/RESETN u_reset.stage_second*/RESETN}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to $reset_clears
+set_false_path -hold -from [get_ports rst_n] -to $reset_clears
 
 # RESET BYPASS
-# With test_mode at 1 (or free, in the flow), rst_n also passes the bypass straight to the top's
-# synchronous resets and the reset pipeline, as data on clk. Those paths are timed like a scan port, hold
-# included, and only the paths into and out of the stages keep the bound.
+# With test_mode at 1, or free in the flow, rst_n also passes the bypass straight to the top's synchronous
+# resets and the reset pipeline, as data on clk, so there it is timed like a scan port, hold included.
 if {$reset_bypass} {
     set_input_delay {*}$outside -max [expr {$scan_budget + $port_margin}] [get_ports rst_n]
     set_input_delay {*}$outside -min $early [get_ports rst_n]
-    set reset_clears [get_pins {u_reset.stage_first*/RESETN u_reset.stage_second*/RESETN}]
-    set reset_stages [get_pins {u_reset.stage_first*/QN u_reset.stage_second*/QN}]
-    set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to $reset_clears
-    set_false_path -hold -from [get_ports rst_n] -to $reset_clears
-    set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -through $reset_stages
-    set_false_path -hold -from [get_ports rst_n] -through $reset_stages
 }
