@@ -227,7 +227,7 @@ rest of 913 ps (941 ps less the setup uncertainty) in ``func``.
      - in
      - 456 ps
      - -50 ps
-     - 6000 ps
+     - 6500 ps
      - -50 ps
      - 457 ps
    * - LLRs
@@ -262,9 +262,9 @@ What the top must meet, in every copy, mode and corner:
 
 ``scan_en`` and ``test_mode`` are held at 0 in ``func``. In ``shift`` the
 partition times ``scan_en`` into every SE pin and clock gate, since it falls
-for each capture, and leaves ``test_mode``, which it never reads. Both get 60%
+for each capture, and leaves ``test_mode``, which it never reads. Both get 65%
 in ``shift``, because they reach the partition from the top's ports through
-buffers alone, after the top's own 30%. ``scan_in`` and ``scan_out`` get 60% in ``shift`` because a
+buffers alone, after the top's own 30% and its buffer tree. ``scan_in`` and ``scan_out`` get 60% in ``shift`` because a
 chain between two partitions passes the top's lockup latch, which opens at
 the half cycle. In ``func`` a partition's ``scan_in`` is never read, so the
 top leaves the setup of its scan links (``scan_entry*``, and the lockup

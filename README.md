@@ -25,6 +25,17 @@ on 8290cf7 gave SIGNOFF PASS with `--release` at both levels (the partition
 with 29 checks, the top with 30), with signoff/pending empty, and `.ci/run`
 passed on it in a clean clone with an empty HOME (19 of 19 steps, 1,165 s).
 
+The shift mode now times `scan_en` into every SE pin and clock gate at both
+levels, and the reset bypass in test mode (doc/plan.rst, Clocking). The
+build of that change, `make signoff` from a clean clone of 35d7b4a with
+build/ empty (runs/build_35d7b4a.rst), is not released. The partition gave
+SIGNOFF PASS with the same figures as release 1.1, also after its `scan_en`
+budget in `shift` moved from 6000 to 6500 ps (da221b7). **The top failed
+one check, electrical:** one pin, `wire9375/A` on the reset net to the spine
+pair 1 stages, reads 395 ps of slew against the 320 ps limit at every
+corner. Flat timing passes with the 6500 ps budget (func SS +6.3 ps, hold +6.1 ps at FF, `scan_en` +472.2 ps at SS end to end). Release 1.1 stays
+the signed-off design.
+
 Release 1.0 (merged at 6dbbf22, runs/release_1.0.rst) was built
 the same way from 6b22615 in 3 h 40 min. It was not signed off: the
 partition failed rtl, since synthesis named the rotation unit's unpacked
@@ -70,6 +81,20 @@ the partition measured 99,447 cells with `NUM_ENGINES` at its minimum of 2,
 and 84,713 once its LLR unit shares six multipliers over four cycles (the
 sign-off counts 348,211 over both levels). The design is neither padded nor
 cut.
+
+The build of 35d7b4a (runs/build_35d7b4a.rst), where it differs from
+release 1.1: its sign-off runs with `--record` (the partition's again with
+da221b7's budget), flat timing and `make scan-enable-report`.
+
+| Target | Goal | Measured | Source |
+|---|---|---|---|
+| Clock, top routed | slack >= 0, every mode and corner | setup +60.8 ps, hold +10.2 ps (FF); `shift` setup at SS +687.5 ps | top sign-off |
+| Slew, capacitance | within Liberty and SDC limits | partition passes; top fails at one pin, `wire9375/A`, 395 ps against 320 ps | sign-off runs |
+| Scan enable in `shift` | slack >= 0, 30% of the period at the top's port | partition setup +921.1 ps (SS), hold +15.3 ps (FF); top +2,987.7 ps and +23.2 ps to its scan flops, +691.4 ps and +953.0 ps into the partitions' views | `make scan-enable-report` |
+| Reset bypass in `shift` | slack >= 0 | hold +103.0 ps (FF), setup met with over 6 ns | sta on the routed top |
+| Flat timing | slack >= 0, every port inside its budget | func SS +6.3 ps, hold +6.1 ps (func FF), shift SS +472.2 ps; every port inside, with 92.5 ps (max side, `u_tile3/scan_out[5]` in func; `u_tile3/scan_en` 93.5 ps in shift) and 18.8 ps (min side) to spare | `make flat-timing` |
+| Power | | partition 61.33 mW, top 253.60 mW at TT | runs/signoff.csv |
+| Top cells | | 15,556 placed, 348,211 over both levels at sign-off | top sign-off |
 
 ## Closed and open
 
