@@ -12,7 +12,7 @@ time ``scan_en`` there with the scan ports' 30% at the top, and time
 finding F3).
 
 ``make signoff`` ran from a clean clone of fe8ef05 with build/ empty, from
-04:03:58 to @END@ UTC. At 04:26, while the partition's first step ran, the
+04:03:58 to 09:14:00 UTC. At 04:26, while the partition's first step ran, the
 clone was moved to 35d7b4a, which changes only the top's reset constraints
 (constraints/mimo_detector_common.sdc), the documents and a report target;
 no step that had started reads them, so every step read the files of
@@ -27,7 +27,37 @@ at the thread counts of release 1.1. This machine ran the steps 10 to 40%
 slower than release 1.1's build did, and the least available memory was
 5 GB of 47, sampled every 15 s.
 
-@STEPS@
+======================  ========  =======
+Step                    Result    Minutes
+======================  ========  =======
+det_tile-place          pass      25.2
+det_tile-gds            pass      66.3
+det_tile-views-early    pass      2.3
+mimo_detector-place     pass      4.7
+det_tile-eco            pass      55.1
+det_tile-eco2           pass      39.4
+det_tile-eco-vt         pass      8.7
+det_tile-views          pass      3.4
+mimo_detector-gds       pass      100.7
+det_tile-views-same     pass      0.0
+det_tile-clock-leaves   pass      1.0
+signoff_det_tile        pass      36.0
+scan-sim-det_tile       pass      3.6
+mimo_detector-eco       pass      45.1
+scan-sim-mimo_detector  pass      10.8
+flat-timing             FAIL (2)  22.9
+handoff                 pass      5.3
+handoff-lef-check       pass      0.0
+signoff_mimo_detector   FAIL (1)  47.5
+handoff-compare         pass      26.0
+own-checks              pass      0.8
+======================  ========  =======
+
+The build ended at 09:14:00 with two steps failed, flat-timing and
+signoff_mimo_detector (18,602 s, 5 h 10 min). ``make handoff-compare`` passed
+(this release's comparison has no bar); its largest setup difference is
+219.2 ps of optimism at ``u_tile3/scan_en`` in ``shift`` at SS, and its
+largest hold difference 41.5 ps at ``u_tile1/scan_in[1]`` in ``func``.
 
 What failed, and what followed
 ------------------------------
@@ -60,7 +90,8 @@ its budget to 6500 ps (da221b7, doc/budgets.rst), which both sides meet:
   PASS  every port within its budget on both sides and no negative slack in any run
 
 The partition's sign-off ran again on the same database with the 6500 ps
-budget (``signoff run signoff/det_tile.toml -j 4 --record``), since its
+budget (``signoff run signoff/det_tile.toml -j 4 --record --out`` a folder of
+its own, 08:47 to 09:31, SIGNOFF PASS, ``shift`` setup +421.1 ps), since its
 ``shift`` mode reads that budget, and flat timing's ``shift`` sessions ran
 again. The top's sign-off of the build stands: it reads the partition's
 views and its own constraints, neither of which the budget changes.
@@ -156,37 +187,37 @@ release 1.1's.
      - mimo_detector, 1.1
    * - Verdict
      - PASS (28 pass)
-     - @V6500@
+     - PASS (28 pass)
      - PASS (28 pass)
      - FAIL: electrical (28 pass)
      - PASS (29 pass)
    * - Setup slack, func SS
      - +8.8 ps
-     - @S6500@
+     - +8.8 ps
      - +8.8 ps
      - +60.8 ps
      - +32.1 ps
    * - Setup slack, shift SS
      - +921.1 ps (``scan_en``)
-     - @SH6500@
+     - +421.1 ps (``scan_en``)
      - not recorded
      - +687.5 ps (``scan_en`` into ``u_tile3``)
      - not recorded
    * - Hold slack, FF
      - +10.1 ps
-     - @H6500@
+     - +10.1 ps
      - +10.1 ps
      - +10.2 ps
      - +9.6 ps
    * - Timed endpoints
      - 41,293
-     - @E6500@
+     - 41,293
      - 33,298
      - 23,189
      - 18,969
    * - Exceptions
      - 2
-     - @X6500@
+     - 2
      - 3
      - 7
      - 8
@@ -245,3 +276,14 @@ Weaknesses and what was not run
   ``u_tile3`` at SS, and flat timing 472.2 ps: the views' input arcs are
   optimistic here too, as the README's open items say of the data inputs.
 - The release bars (``signoff run --release``) were not run on this build.
+
+The record runs/signoff.csv holds the figures of the top's sign-off of this
+build and of the partition's run with the 6500 ps budget. Release 1.1's
+record stands at 8290cf7.
+
+``.ci/run`` passed in a clean clone of 5e62dac (this record in progress,
+with every file that CI reads as now) with an empty HOME: 19 of 19 steps in
+1,421 s, beside the end of this build. An earlier run, on 75a1652, failed
+only the top's early sign-off (exceptions): a bound through the
+synchronizer's outputs matched no path, since the timer passes no edge
+through a register's clear arc; 35d7b4a removed it.

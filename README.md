@@ -137,6 +137,13 @@ Closed:
   with an empty HOME: 19 of 19 steps in 1,165 s (19 min 24 s), run beside
   the release bars.
 
+- Scan enable and reset bypass timed in `shift` at both levels and in flat
+  timing (fe8ef05, 35d7b4a, da221b7): `shift` holds only `test_mode`, and
+  `make scan-enable-report` shows `scan_en`'s worst paths to the scan flops,
+  the clock gates and the partitions at SS, TT and FF, where the constraints
+  of 9108ae0 had no path (runs/build_35d7b4a.rst). Both sign-offs time them:
+  the partition passes with them, and the top's `shift` slack passes.
+
 RTL freeze: the RTL of commit 4657c0f is frozen. Later RTL changes, each with
 its reason: a497d78 (slot 0's valid as a constant; the sign-off's rtl check),
 9ad834b (shared spine buses; the top's global route of run 4), ec0e8b1 (scan
@@ -156,6 +163,16 @@ Open:
   and 29.0 ps hold, runs/release_1.1.rst). The characterization drops the
   SDC's derates and writes scalar checks; flat timing stays the reference
   for partition ports until views that bound it are released.
+- The top of the build of 35d7b4a fails the sign-off's electrical check at
+  one pin (`wire9375/A`, 395 ps of slew against 320 ps on a reset net that
+  the flow's repair rebuffered once the reset bypass was timed). The ECO
+  that splits the net, and the top's sign-off after it, are not done, so
+  that build is not signed off (runs/build_35d7b4a.rst).
+- Weakness: the `scan_en` nets of both levels are chains of fanout buffers
+  (29 from the partition's pin, 43 from the top's port to `u_tile3`), about
+  3 ns each at SS, since the flow gives `scan_en` no delay target at 941 ps.
+  They meet the 10 ns clock with the partition's budget at 6500 ps; a
+  layout run with a target would shorten them.
 - The partition and the top carry no spare cells yet.
 - Release 1.2 (views that bound flat timing, spare cells at both levels) is
   deferred. Its builds and fixes were made on a branch that is not part of
