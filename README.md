@@ -135,7 +135,9 @@ Closed:
   integration notes and both budget tables.
 - CI: `.ci/run` passed in a clean clone of 8290cf7 (release 1.1's record)
   with an empty HOME: 19 of 19 steps in 1,165 s (19 min 24 s), run beside
-  the release bars.
+  the release bars; and in a clean clone of 5e62dac, whose files that CI
+  reads are those of this commit, with an empty HOME: 19 of 19 steps in
+  1,421 s, beside the end of the build of 35d7b4a.
 
 - Scan enable and reset bypass timed in `shift` at both levels and in flat
   timing (fe8ef05, 35d7b4a, da221b7): `shift` holds only `test_mode`, and
