@@ -16,3 +16,8 @@ source constraints/mimo_detector_common.sdc
 # to the partitions' scan enable trees and test_mode through the reset bypass would set the top's timing.
 # Their hold checks stay.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
+# rst_n reaches registers' data pins only through the reset bypass, that is with test_mode at 1 and under
+# the 10 ns test clock, where the shift mode times its setup. Timed at 941 ps here it read -101.7 ps, and
+# the top's round upsized a buffer on that tree for it (build of 35d7b4a). Its hold stays, and so does
+# the one-period bound to the synchronizer's clear pins, which are no data pins.
+set_false_path -setup -from [get_ports rst_n] -to [all_registers -data_pins]

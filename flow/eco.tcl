@@ -30,6 +30,36 @@ report_wns
 report_tns
 report_worst_slack -min
 
+# REPAIR OF THE ROUND
+# ECO_REPAIR = timing, the rounds: slew, setup and hold repair on the global routes' estimate.
+# ECO_REPAIR = slew, the top's last stage: one buffer on each net whose extracted wire leaves a pin over
+# its slew limit, and nothing else. The top's round upsized a buffer on the reset bypass, whose net the
+# router then took along M2 and M3 for 160 um (8.1 kOhm against 2.6 before), and its load read 395 ps
+# of slew against 320 at every corner (build of 35d7b4a). The repair reads the pins from the extracted
+# parasitics, before any wire is set aside.
+set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "timing"}]
+if {$repair ni {timing slew}} { utl::error FLW 984 "ECO_REPAIR is $repair, not timing or slew" }
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+      dict set pins $pin [list $limit $slew]
+    } elseif {[string match *VIOLATED* $line]} {
+      utl::error FLW 985 "ECO: slew line not read: $line"
+    }
+  }
+  return $pins
+}
+if {$repair eq "slew"} {
+  set slew_pins [slew_violators]
+  puts "ECO: [dict size $slew_pins] pins over their slew limit"
+  dict for {pin values} $slew_pins { puts "ECO: $pin slew [lindex $values 1] ps, limit [lindex $values 0] ps" }
+}
+
 # STARTING PLACEMENT
 # Every instance's master and place, so that the nets of new, resized or
 # moved cells can be found after the edits.
@@ -101,9 +131,55 @@ puts "ECO: $port_buffers scan output buffers"
 global_connect
 
 # SLEW AND TIMING REPAIR
-repair_design -slew_margin 10 -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+if {$repair eq "timing"} {
+  repair_design -slew_margin 10 -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 10 -verbose
+}
+
+# SLEW BUFFERS
+# The pins over the limit on one net share a buffer, placed halfway between the driver and their
+# centre; a driver over the limit gives the buffer all its loads. The legalizer then moves it to a row.
+proc pin_centre {block name} {
+  set split [string last / $name]
+  set inst [$block findInst [string map {\\ {}} [string range $name 0 [expr {$split - 1}]]]]
+  if {$split < 0 || $inst eq "NULL"} { utl::error FLW 986 "ECO: no instance for pin $name" }
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+if {$repair eq "slew"} {
+  set by_net {}
+  dict for {name values} $slew_pins {
+    dict lappend by_net [get_full_name [get_nets -of_objects [get_pins $name]]] $name
+  }
+  set count 0
+  dict for {net_name names} $by_net {
+    set net [get_nets $net_name]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} { utl::error FLW 987 "ECO: net $net_name has [llength $driver] driver pins" }
+    set driver_name [get_full_name $driver]
+    if {$driver_name in $names} {
+      set loads [lmap pin [get_pins -of_objects $net -filter "direction == input"] {get_full_name $pin}]
+    } else {
+      set loads $names
+    }
+    lassign [pin_centre $block $driver_name] dx dy
+    set lx 0.0
+    set ly 0.0
+    foreach load $loads {
+      lassign [pin_centre $block $load] x y
+      set lx [expr {$lx + $x / [llength $loads]}]
+      set ly [expr {$ly + $y / [llength $loads]}]
+    }
+    set x [expr {($dx + $lx) / 2.0 / $dbu}]
+    set y [expr {($dy + $ly) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_slew$count -net_name eco_slew_net$count
+    puts "ECO: slew buffer eco_slew$count on $net_name from $driver_name to $loads at ([format %.2f $x], [format %.2f $y]) um"
+    incr count
+  }
+  puts "ECO: $count slew buffers"
+}
 
 # LEGALIZATION
 # Cells that the repair left alone are locked, so only new and resized cells move.

@@ -18,7 +18,7 @@ MIMO_DETECTOR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(MIMO_DETECTOR_DONT_USE)"
 
 .PHONY: mimo_detector-views mimo_detector-synth mimo_detector-floorplan mimo_detector-place mimo_detector-run \
-	mimo_detector-cts mimo_detector-grt mimo_detector-route mimo_detector-gds mimo_detector-eco mimo_detector-gds-merge mimo_detector-check-gds \
+	mimo_detector-cts mimo_detector-grt mimo_detector-route mimo_detector-gds mimo_detector-eco mimo_detector-eco-slew mimo_detector-gds-merge mimo_detector-check-gds \
 	mimo_detector-image mimo_detector-small-image mimo_detector-early mimo_detector-check-floorplan check-floorplan check-floorplan-bad
 
 # The partition's views must exist before the top can start.
@@ -50,7 +50,7 @@ mimo_detector-route: mimo_detector-views
 	$(MIMO_DETECTOR_ORFS) route
 
 mimo_detector-gds: mimo_detector-views
-	rm -f $(MIMO_DETECTOR_RESULTS)/*_pre_eco.*
+	rm -f $(MIMO_DETECTOR_RESULTS)/*_pre_eco.* $(MIMO_DETECTOR_RESULTS)/*_pre_slew.*
 	$(MIMO_DETECTOR_ORFS) finish
 	$(MAKE) --no-print-directory mimo_detector-check-gds
 
@@ -67,7 +67,7 @@ mimo_detector-eco: mimo_detector-views
 	  cp $(MIMO_DETECTOR_RESULTS)/6_1_fill.odb $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_eco.odb && \
 	  cp $(MIMO_DETECTOR_RESULTS)/6_1_fill.sdc $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_eco.sdc && \
 	  cp $(MIMO_DETECTOR_RESULTS)/6_final.spef $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_eco.spef; }
-	rm -f $(MIMO_DETECTOR_BUILD)/logs/6_0_eco*.log $(MIMO_DETECTOR_RESULTS)/6_1_fill.odb
+	rm -f $(MIMO_DETECTOR_BUILD)/logs/6_0_eco*.log $(MIMO_DETECTOR_RESULTS)/6_1_fill.odb $(MIMO_DETECTOR_RESULTS)/*_pre_slew.*
 	if $(MIMO_DETECTOR_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    ECO_INPUT=6_1_fill_pre_eco ECO_SPEF=6_1_fill_pre_eco.spef ECO_SETUP_MARGIN=5 \
 	    ECO_SDC=constraints/mimo_detector.sdc ECO_REROUTE=touched ECO_PARASITICS_FIRST=1 && \
@@ -84,6 +84,25 @@ mimo_detector-eco: mimo_detector-views
 	  bash flow/eco_route.sh $(MIMO_DETECTOR_BUILD)/logs 6_0_eco_all $(MIMO_DETECTOR_ORFS); \
 	fi
 	test $(MIMO_DETECTOR_RESULTS)/6_1_fill.odb -nt $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_eco.odb
+	$(MIMO_DETECTOR_ORFS) do-6_report do-gds
+	$(MAKE) --no-print-directory mimo_detector-check-gds
+
+# SLEW ECO ON THE ROUTED TOP
+# After the round, from its result kept as 6_1_fill_pre_slew with the parasitics extracted from it: one
+# buffer on each net that leaves a pin over its slew limit (flow/eco.tcl, ECO_REPAIR = slew), only the
+# changed nets routed again. With no pin over the limit it changes nothing and routes nothing.
+mimo_detector-eco-slew: mimo_detector-views
+	test -e $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_slew.odb || { \
+	  cp $(MIMO_DETECTOR_RESULTS)/6_1_fill.odb $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_slew.odb && \
+	  cp $(MIMO_DETECTOR_RESULTS)/6_1_fill.sdc $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_slew.sdc && \
+	  cp $(MIMO_DETECTOR_RESULTS)/6_final.spef $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_slew.spef; }
+	rm -f $(MIMO_DETECTOR_BUILD)/logs/6_0_slew*.log $(MIMO_DETECTOR_RESULTS)/6_1_fill.odb
+	$(MIMO_DETECTOR_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_slew \
+	  ECO_INPUT=6_1_fill_pre_slew ECO_SPEF=6_1_fill_pre_slew.spef ECO_SDC=constraints/mimo_detector.sdc \
+	  ECO_REPAIR=slew ECO_SLEW_BUFFER=BUFx12f_ASAP7_75t_L ECO_REROUTE=touched ECO_PARASITICS_FIRST=1
+	! grep -n "^\[ERROR" $(MIMO_DETECTOR_BUILD)/logs/6_0_slew.log
+	bash flow/eco_route.sh $(MIMO_DETECTOR_BUILD)/logs 6_0_slew $(MIMO_DETECTOR_ORFS)
+	test $(MIMO_DETECTOR_RESULTS)/6_1_fill.odb -nt $(MIMO_DETECTOR_RESULTS)/6_1_fill_pre_slew.odb
 	$(MIMO_DETECTOR_ORFS) do-6_report do-gds
 	$(MAKE) --no-print-directory mimo_detector-check-gds
 
