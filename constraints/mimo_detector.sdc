@@ -19,5 +19,10 @@ set_false_path -setup -from [get_ports {scan_en test_mode}]
 # rst_n reaches registers' data pins only through the reset bypass, that is with test_mode at 1 and under
 # the 10 ns test clock, where the shift mode times its setup. Timed at 941 ps here it read -101.7 ps, and
 # the top's round upsized a buffer on that tree for it (build of 35d7b4a). Its hold stays, and so does
-# the one-period bound to the synchronizer's clear pins, which are no data pins.
-set_false_path -setup -from [get_ports rst_n] -to [all_registers -data_pins]
+# the one-period bound to the synchronizer's clear pins, which the timer counts among the data pins.
+set clear_names [lmap pin $reset_clears {get_full_name $pin}]
+set bypass_ends [lmap pin [all_registers -data_pins] {
+    if {[get_full_name $pin] in $clear_names} continue
+    set pin
+}]
+set_false_path -setup -from [get_ports rst_n] -to $bypass_ends

@@ -4,14 +4,15 @@
 #
 # The partition runs alone to its routed GDS. Its ECO rounds then run beside the top's flow up to the
 # top's GDS, which takes the views of the routed partition before the rounds; the top's ECO takes the
-# final views. The partition's sign-off and scan simulation run beside the top's ECO, and the top's
-# checks beside the top's sign-off. Each lane's thread count is fixed, so that its runs repeat, and
-# lanes side by side stay within 15 cores and the memory (the partition's detailed route peaks near
-# 33 GB, the top's near 10 GB at 4 threads). Each step writes $BUILD/signoff_build/NAME.log and
-# NAME.status; a step whose input failed is not run and fails. The build fails at the end if any
-# step failed. Both sign-offs record their figures in runs/signoff.csv. The sign-off refuses the release
-# bars in a run that records, since a release compares its figures with the record: commit the record,
-# then run 'signoff run --release' at both levels.
+# final views, and its slew stage buffers any net that the round left over its slew limit. The
+# partition's sign-off and scan simulation run beside the top's ECO, and the top's checks beside the
+# top's sign-off. Each lane's thread count is fixed, so that its runs repeat, and lanes side by side
+# stay within 15 cores and the memory (the partition's detailed route peaks near 33 GB, the top's near
+# 10 GB at 4 threads). Each step writes $BUILD/signoff_build/NAME.log and NAME.status; a step whose
+# input failed is not run and fails. The build fails at the end if any step failed. Both sign-offs
+# record their figures in runs/signoff.csv. The sign-off refuses the release bars in a run that
+# records, since a release compares its figures with the record: commit the record, then run 'signoff
+# run --release' at both levels.
 set -u
 BUILD=${BUILD:-build}
 SOLO_THREADS=${SOLO_THREADS:-12}
@@ -89,26 +90,27 @@ partition_checks_lane() {
 }
 partition_checks_lane &
 after det_tile-views,mimo_detector-gds mimo_detector-eco make --no-print-directory mimo_detector-eco THREADS="$TOP_THREADS"
+after mimo_detector-eco mimo_detector-eco-slew make --no-print-directory mimo_detector-eco-slew THREADS="$TOP_THREADS"
 wait
 
 # TOP SIGN-OFF, BESIDE FLAT TIMING, HAND-OFF AND OWN CHECKS
 checks_lane() {
-    after mimo_detector-eco scan-sim-mimo_detector make --no-print-directory scan-sim-mimo_detector
-    after mimo_detector-eco flat-timing make --no-print-directory flat-timing
-    after mimo_detector-eco handoff make --no-print-directory handoff
+    after mimo_detector-eco-slew scan-sim-mimo_detector make --no-print-directory scan-sim-mimo_detector
+    after mimo_detector-eco-slew flat-timing make --no-print-directory flat-timing
+    after mimo_detector-eco-slew handoff make --no-print-directory handoff
     after handoff handoff-lef-check make --no-print-directory handoff-lef-check
     after handoff handoff-compare make --no-print-directory handoff-compare
-    after mimo_detector-eco own-checks make --no-print-directory own-checks
+    after mimo_detector-eco-slew own-checks make --no-print-directory own-checks
 }
 checks_lane &
-after mimo_detector-eco signoff_mimo_detector signoff run signoff/mimo_detector.toml -j "$SIGNOFF_TOP_CORES" $SIGNOFF_ARGS
+after mimo_detector-eco-slew signoff_mimo_detector signoff run signoff/mimo_detector.toml -j "$SIGNOFF_TOP_CORES" $SIGNOFF_ARGS
 wait
 
 # VERDICT
 # A step without an exit status did not finish, and fails.
 STEPS=(det_tile-place det_tile-gds det_tile-eco det_tile-eco2 det_tile-eco-vt det_tile-views
     det_tile-views-early det_tile-views-same det_tile-clock-leaves signoff_det_tile scan-sim-det_tile
-    mimo_detector-place mimo_detector-gds mimo_detector-eco
+    mimo_detector-place mimo_detector-gds mimo_detector-eco mimo_detector-eco-slew
     scan-sim-mimo_detector flat-timing handoff handoff-lef-check handoff-compare own-checks signoff_mimo_detector)
 failed=()
 for name in "${STEPS[@]}"; do

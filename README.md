@@ -255,6 +255,7 @@ from the commit). Other targets:
 | `make mimo_detector-place` | top synthesis, floorplan, power grid, placement and scan stitching |
 | `make mimo_detector-cts`, `-route`, `-gds` | the top's later stages |
 | `make mimo_detector-eco` | the scripted ECO on the routed top (the changed nets and the nets on pins whose access point moved are routed in a session of their own, tried again with the net of a pin without access, every net again if that fails), then its final report and GDS |
+| `make mimo_detector-eco-slew` | the slew stage after it: one buffer on each net whose extracted wire leaves a pin over its slew limit, only the changed nets routed again, then the final report and GDS; with no pin over the limit it changes nothing |
 | `make mimo_detector-small-image` | the small picture of the routed top |
 | `make coverage` | the sign-off's coverage check at both levels |
 | `make scan-sim-det_tile`, `scan-sim-mimo_detector` | scan shift simulation through every chain |
