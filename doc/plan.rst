@@ -631,7 +631,8 @@ and through the synchronizer's stages. ``func`` holds both controls at 0.
 The flow's single SDC at 941 ps leaves ``scan_en`` and ``test_mode`` free,
 since the kit's ICG passes no edge in the timer while its test enable is held
 at 1, and times only their hold, which the repair then covers for both
-modes.
+modes. It times only the hold of ``rst_n`` through the bypass as well, and
+keeps the one-period bound to the synchronizer's clear pins.
 
 Power
 -----

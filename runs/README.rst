@@ -199,11 +199,11 @@ and extracted parasitics. DRC is not counted before routing.
      - 32,097 um2 partition, 84,713 cells; 286,435 um2 top, 15,746 cells placed
      - release_1.1.rst
    * - build of 35d7b4a: ``scan_en`` and the reset bypass timed in ``shift`` (one ``make signoff`` run)
-     - GDS, ECOs, full sign-off at both levels with ``--record``: partition PASS (again with the 6500 ps ``scan_en`` budget), top FAIL electrical (one pin's slew)
-     - +8.8 (det_tile), +60.8 (top)
+     - GDS, ECOs, full sign-off at both levels with ``--record``: partition PASS (again with the 6500 ps ``scan_en`` budget), top FAIL electrical (one pin's slew), then PASS after the top's slew stage of e0b5cf3 (figures after it)
+     - +8.8 (det_tile), +61.4 (top)
      - 0
      - +10.1 (det_tile), +10.2 (top)
      - 0
      - 0 (router), sign-off drc pass
-     - 32,097 um2 partition, 84,713 cells; 286,435 um2 top, 15,556 cells placed
+     - 32,097 um2 partition, 84,713 cells; 286,435 um2 top, 15,557 cells placed
      - build_35d7b4a.rst, build_35d7b4a_top_small.png

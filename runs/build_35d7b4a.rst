@@ -173,8 +173,9 @@ pins keep their bound of one period with 6,343.8 ps to spare at SS.
 Sign-off
 --------
 
-Figures of the ``--record`` runs (build/signoff/NAME/report.json), beside
-release 1.1's.
+Figures of the build's ``--record`` runs (build/signoff/NAME/report.json),
+beside release 1.1's. The top's column is from before its slew stage; the
+section on that stage gives the top's sign-off after it.
 
 .. list-table::
    :header-rows: 1
@@ -261,10 +262,60 @@ The pin is the input of a repair buffer on the reset path from
 (``net6425``) is one 36.6 fF wire from ``place6426`` (BUFx12f) with no other
 load, and the slew builds up along the wire. The reset tree was rebuffered
 by the flow's repair (``rebuffer*`` cells on that path), which timing of
-the bypass now reaches; release 1.1's top passed this check. A buffer halfway
-along the net, placed and routed by ECO on the routed top, is the fix we
-expect; it was not made in this build, and the top's sign-off was not run
-again.
+the bypass now reaches; release 1.1's top passed this check.
+
+The cause, read from the databases: before the top's round the net had
+2.6 kOhm (6_1_fill_pre_eco.spef); the round upsized its driver from BUFx10 to
+BUFx12f for setup, and the router took the changed net along M2 and M3 for
+160 um, 8.1 kOhm in the flow's extraction and in the sign-off's alike. The
+setup that the round chased was not real: the flow SDC timed ``rst_n``
+through the bypass at 941 ps (-101.7 ps on this path in the flow's own
+report), though the bypass passes ``rst_n`` only in test mode under the 10 ns
+clock.
+
+Slew stage and the top's sign-off again
+---------------------------------------
+
+We added a scripted stage after the top's round, ``make
+mimo_detector-eco-slew`` (e0b5cf3; flow/eco.tcl with ``ECO_REPAIR = slew``),
+and ran it on this build's routed top from 14:42 to 15:16 UTC at 8 threads:
+it reads the extracted parasitics, finds the pins over their slew limit
+(one, ``wire9375/A`` at 395.29 ps), puts one BUFx12f halfway between driver
+and load (``eco_slew012669``, legalized 9.0 um away), routes the two changed
+nets with every other wire kept (22.6 min, 0 violations at try 1), and
+writes the final report and GDS (GDS check PASS). The run read the flow SDC
+of e0b5cf3, whose bypass exception also hid the flow's bound to the
+synchronizer's clear pins; that touched only the stage's own slack lines,
+not its edits, and bd34080 corrects it. The build now runs the stage after
+the round, and the flow SDC no longer times ``rst_n``'s setup through the
+bypass at 941 ps, keeping its hold and the clear pins' bound.
+
+The runs that followed:
+
+- ``signoff run signoff/det_tile.toml -j 4 --record`` at 5fa6d16, whose
+  partition files are those of bd34080 (10:47 to 11:21, into
+  build/signoff/det_tile, which the top's levels check reads): SIGNOFF
+  PASS, 28 checks, the same figures as the run with the 6500 ps budget.
+- The rest at bd34080, on the top after the stage.
+- ``signoff run signoff/mimo_detector.toml -j 12 --record`` (15:16 to
+  15:52): **SIGNOFF PASS**, 29 checks. Electrical passes at every mode and
+  corner; the worst slew is now 273.6 ps at ``_12391_/A2`` (func SS). Setup
+  +61.4 ps at func SS, hold +10.2 ps at FF, ``shift`` setup +687.7 ps
+  (``scan_en`` into ``u_tile3``), 15,557 cells placed, 253.60 mW at TT, IR
+  drop 1.59%, drc pass on 581 of 2,904 windows. runs/signoff.csv holds
+  these figures.
+- ``make flat-timing``: PASS, func SS +6.3 ps, hold +6.1 ps at FF, ``shift``
+  SS +471.9 ps; every port inside its budget, with 92.5 ps (max side) and
+  18.8 ps (min side) to spare, ``u_tile3/scan_en`` 93.2 ps in ``shift``.
+- ``make scan-sim-mimo_detector``: 8 of 8 chains. ``make own-checks``: 53 of
+  53. ``make scan-enable-report``: the top's scan flops +2,985.7 ps setup at
+  SS and +23.4 ps hold at FF, clock gates +5,149.4 and +665.1 ps, into the
+  partitions +689.4 and +952.7 ps, within 2.5 ps of the figures above; the
+  partition's with the 6500 ps budget: +421.1 ps and +15.3 ps.
+- ``make handoff``, ``handoff-lef-check`` (LEF CHECK PASS) and
+  ``handoff-compare`` (pass; largest setup difference 217.5 ps of optimism
+  at ``u_tile3/scan_en`` in ``shift`` at SS, largest hold difference 41.4 ps
+  at ``u_tile1/scan_in[1]`` in ``func``).
 
 Weaknesses and what was not run
 -------------------------------
@@ -277,8 +328,8 @@ Weaknesses and what was not run
   optimistic here too, as the README's open items say of the data inputs.
 - The release bars (``signoff run --release``) were not run on this build.
 
-The record runs/signoff.csv holds the figures of the top's sign-off of this
-build and of the partition's run with the 6500 ps budget. Release 1.1's
+The record runs/signoff.csv holds the figures of the top's sign-off after
+the slew stage and of the partition's run with the 6500 ps budget. Release 1.1's
 record stands at 8290cf7.
 
 ``.ci/run`` passed in a clean clone of 5e62dac (this record in progress,

@@ -19,16 +19,16 @@ mimo_detector,bench_latency_cycles,42
 mimo_detector,bench_symbol_end_ns,14810.9
 mimo_detector,bench_symbol_start_ns,3708.01
 mimo_detector,bench_tone_rate_mtps,354.23
-mimo_detector,cell_area_um2,2742.69
+mimo_detector,cell_area_um2,2742.95
 mimo_detector,core_area_um2,281734
 mimo_detector,die_area_um2,286435
 mimo_detector,excepted_endpoints,64
 mimo_detector,exceptions,7
-mimo_detector,hold_slack_ns,0.010166
+mimo_detector,hold_slack_ns,0.01017
 mimo_detector,max_delays_ns,10.941
 mimo_detector,period_ns,0.941
 mimo_detector,power_mw,253.598
-mimo_detector,setup_slack_ns,0.060849
+mimo_detector,setup_slack_ns,0.061447
 mimo_detector,synth_cells,9824
 mimo_detector,timed_endpoints,23189
-mimo_detector,wire_length_um,289997
+mimo_detector,wire_length_um,289990

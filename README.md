@@ -30,11 +30,12 @@ levels, and the reset bypass in test mode (doc/plan.rst, Clocking). The
 build of that change, `make signoff` from a clean clone of 35d7b4a with
 build/ empty (runs/build_35d7b4a.rst), is not released. The partition gave
 SIGNOFF PASS with the same figures as release 1.1, also after its `scan_en`
-budget in `shift` moved from 6000 to 6500 ps (da221b7). **The top failed
-one check, electrical:** one pin, `wire9375/A` on the reset net to the spine
-pair 1 stages, reads 395 ps of slew against the 320 ps limit at every
-corner. Flat timing passes with the 6500 ps budget (func SS +6.3 ps, hold +6.1 ps at FF, `scan_en` +472.2 ps at SS end to end). Release 1.1 stays
-the signed-off design.
+budget in `shift` moved from 6000 to 6500 ps (da221b7). The top first failed
+electrical at one pin (`wire9375/A`, 395 ps of slew against 320 ps); the
+slew stage of e0b5cf3 (`make mimo_detector-eco-slew`) buffered that net on
+the routed top, and the top's sign-off at bd34080 then gave **SIGNOFF PASS** (29 checks, electrical and drc among them).
+Flat timing passes (func SS +6.3 ps, hold +6.1 ps at FF, `scan_en` +471.9 ps
+at SS end to end). Release 1.1 stays the signed-off release.
 
 Release 1.0 (merged at 6dbbf22, runs/release_1.0.rst) was built
 the same way from 6b22615 in 3 h 40 min. It was not signed off: the
@@ -82,19 +83,21 @@ and 84,713 once its LLR unit shares six multipliers over four cycles (the
 sign-off counts 348,211 over both levels). The design is neither padded nor
 cut.
 
-The build of 35d7b4a (runs/build_35d7b4a.rst), where it differs from
-release 1.1: its sign-off runs with `--record` (the partition's again with
-da221b7's budget), flat timing and `make scan-enable-report`.
+The build of 35d7b4a with the top's slew stage of e0b5cf3 (runs/build_35d7b4a.rst),
+where it differs from release 1.1: the sign-off runs with `--record` at
+bd34080 (the partition's at 5fa6d16, with da221b7's budget), recorded in
+runs/signoff.csv, flat timing and `make scan-enable-report` on the same
+databases.
 
 | Target | Goal | Measured | Source |
 |---|---|---|---|
-| Clock, top routed | slack >= 0, every mode and corner | setup +60.8 ps, hold +10.2 ps (FF); `shift` setup at SS +687.5 ps | top sign-off |
-| Slew, capacitance | within Liberty and SDC limits | partition passes; top fails at one pin, `wire9375/A`, 395 ps against 320 ps | sign-off runs |
-| Scan enable in `shift` | slack >= 0, 30% of the period at the top's port | partition setup +921.1 ps (SS), hold +15.3 ps (FF); top +2,987.7 ps and +23.2 ps to its scan flops, +691.4 ps and +953.0 ps into the partitions' views | `make scan-enable-report` |
-| Reset bypass in `shift` | slack >= 0 | hold +103.0 ps (FF), setup met with over 6 ns | sta on the routed top |
-| Flat timing | slack >= 0, every port inside its budget | func SS +6.3 ps, hold +6.1 ps (func FF), shift SS +472.2 ps; every port inside, with 92.5 ps (max side, `u_tile3/scan_out[5]` in func; `u_tile3/scan_en` 93.5 ps in shift) and 18.8 ps (min side) to spare | `make flat-timing` |
+| Clock, top routed | slack >= 0, every mode and corner | setup +61.4 ps, hold +10.2 ps (FF); `shift` setup at SS +687.7 ps (`scan_en` into `u_tile3`) | top sign-off |
+| Slew, capacitance | within Liberty and SDC limits | both levels pass the electrical check (the top after its slew stage; before it, `wire9375/A` read 395 ps against 320 ps) | sign-off runs |
+| Scan enable in `shift` | slack >= 0, 30% of the period at the top's port | partition setup +421.1 ps (SS), hold +15.3 ps (FF); top +2,985.7 ps and +23.4 ps to its scan flops, +689.4 ps and +952.7 ps into the partitions' views | `make scan-enable-report` |
+| Reset bypass in `shift` | slack >= 0 | hold +103.0 ps (FF), setup met with over 6 ns (before the slew stage) | sta on the routed top |
+| Flat timing | slack >= 0, every port inside its budget | func SS +6.3 ps, hold +6.1 ps (func FF), shift SS +471.9 ps; every port inside, with 92.5 ps (max side, `u_tile3/scan_out[5]` in func; `u_tile3/scan_en` 93.2 ps in shift) and 18.8 ps (min side) to spare | `make flat-timing` |
 | Power | | partition 61.33 mW, top 253.60 mW at TT | runs/signoff.csv |
-| Top cells | | 15,556 placed, 348,211 over both levels at sign-off | top sign-off |
+| Top cells | | 15,557 placed (the slew buffer added), 9,359 logic; worst slew now 273.6 ps at `_12391_/A2` (func SS) | top sign-off |
 
 ## Closed and open
 
@@ -139,6 +142,10 @@ Closed:
   reads are those of this commit, with an empty HOME: 19 of 19 steps in
   1,421 s, beside the end of the build of 35d7b4a.
 
+- The top's slew stage (e0b5cf3, `make mimo_detector-eco-slew`, part of
+  `make signoff`): on the build of 35d7b4a it buffered `net6425`, and the
+  top's sign-off at bd34080 gave SIGNOFF PASS, 29 checks
+  (runs/build_35d7b4a.rst).
 - Scan enable and reset bypass timed in `shift` at both levels and in flat
   timing (fe8ef05, 35d7b4a, da221b7): `shift` holds only `test_mode`, and
   `make scan-enable-report` shows `scan_en`'s worst paths to the scan flops,
@@ -165,11 +172,11 @@ Open:
   and 29.0 ps hold, runs/release_1.1.rst). The characterization drops the
   SDC's derates and writes scalar checks; flat timing stays the reference
   for partition ports until views that bound it are released.
-- The top of the build of 35d7b4a fails the sign-off's electrical check at
-  one pin (`wire9375/A`, 395 ps of slew against 320 ps on a reset net that
-  the flow's repair rebuffered once the reset bypass was timed). The ECO
-  that splits the net, and the top's sign-off after it, are not done, so
-  that build is not signed off (runs/build_35d7b4a.rst).
+- The build of 35d7b4a is not released: the release bars (`signoff run
+  --release`) were not run on it. Its top is signed off only with the slew
+  stage of e0b5cf3, which a future build runs after the round; no full
+  build has run since the flow SDC of bd34080 stopped timing `rst_n`'s setup
+  through the bypass.
 - Weakness: the `scan_en` nets of both levels are chains of fanout buffers
   (29 from the partition's pin, 43 from the top's port to `u_tile3`), about
   3 ns each at SS, since the flow gives `scan_en` no delay target at 941 ps.
