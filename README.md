@@ -138,9 +138,9 @@ Closed:
   integration notes and both budget tables.
 - CI: `.ci/run` passed in a clean clone of 8290cf7 (release 1.1's record)
   with an empty HOME: 19 of 19 steps in 1,165 s (19 min 24 s), run beside
-  the release bars; and in a clean clone of 5e62dac, whose files that CI
-  reads are those of this commit, with an empty HOME: 19 of 19 steps in
-  1,421 s, beside the end of the build of 35d7b4a.
+  the release bars; and in a clean clone of the tree of e5a0a66 (taken
+  before its last edit of runs/build_35d7b4a.rst, which CI does not read)
+  with an empty HOME: 19 of 19 steps in 847 s.
 
 - The top's slew stage (e0b5cf3, `make mimo_detector-eco-slew`, part of
   `make signoff`): on the build of 35d7b4a it buffered `net6425`, and the
