@@ -185,10 +185,10 @@ These came from runs, not from reading the plan.
        the synchronizer's bypass it is data on ``clk``.
      - medium
      - ``shift`` holds only ``test_mode`` and times ``scan_en`` with the scan
-       ports' budget, and the partition's side of ``scan_en`` is 60%. In
+       ports' budget, and the partition's side of ``scan_en`` is 65%. In
        test mode ``rst_n`` is timed through the bypass like a scan port, and
-       only its paths into and through the synchronizer's stages keep the
-       bound without hold.
+       only its paths to the synchronizer's clear pins keep the bound,
+       without a hold check.
      - sign-off timing in ``shift`` at both levels, ``make flat-timing`` and
        ``make scan-enable-report``
 
@@ -237,16 +237,16 @@ needed a change of the RTL.
        instances without taps, fill and decap.
      - plan text, from partition run 5 and top run 12
    * - T3
-     - After a 234-tone symbol at one tone every 3 cycles, the next symbol's
-       first tone waits up to 9 cycles for tile 0 before it is accepted
-       (Flow control). Its word then leaves up to 9 + 42 = 51 cycles after
-       the tone was first offered, against 47 cycles at the old depth of 38.
+     - After a symbol of 4n + 1 tones at one tone every 3 cycles, the next
+       symbol's first tone is taken up to 10 cycles after the edge that first
+       samples it (Flow control). Its word then leaves up to 10 + 42 = 52
+       cycles after that edge, against 10 + 38 = 48 at the old depth of 38.
        The plan counts latency from acceptance, which the bench also does.
      - low
      - Pipeline and latency states that the 48 cycles run from the
        accepting edge of the valid/ready port, and that the wait at such a
-       boundary falls to the source (51 cycles from first offer, 42 from
-       acceptance).
+       boundary falls to the source (52 cycles from the edge that first
+       samples it, 42 from acceptance).
      - plan text; bench run ``short`` counts from acceptance
    * - T4
      - The plan says the output register loads with ``llr_valid``. In the RTL

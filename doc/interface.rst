@@ -204,9 +204,9 @@ The partition relies on three rules, which ``mimo_detector`` keeps and
 
 The partition's latency is fixed. ``llr_valid`` rises 33 cycles after the
 edge at which ``tone_valid`` was sampled, and stays high for one cycle. A reset
-drops the tones in flight: from the second edge after the boundary samples
-``rst_n`` low, ``llr_valid`` stays low until a tone sampled after the reset is
-due.
+drops the tones in flight: a word due in the cycle after the edge at which the
+boundary first samples ``rst_n`` low still leaves, and ``llr_valid`` is low in
+every later cycle until a tone sampled after the reset is due.
 
 Registers
 ---------

@@ -626,9 +626,9 @@ A scan test runs wholly under the 10 ns clock with ``test_mode`` at 1, and
 ``shift`` therefore holds only ``test_mode``, and times ``scan_en`` into every
 SE pin and clock gate with the scan ports' 30% of the period. In test mode
 ``rst_n`` reaches the top's synchronous resets through the bypass as data, so
-``shift`` times that path too, hold included, and bounds only the paths into
-and through the synchronizer's stages. ``func`` holds both controls at 0.
-The flow's single SDC at 941 ps leaves ``scan_en`` and ``test_mode`` free,
+``shift`` times that path too, hold included, and bounds only the paths to
+the synchronizer's clear pins, without a hold check. ``func`` holds both
+controls at 0. The flow's single SDC at 941 ps leaves ``scan_en`` and ``test_mode`` free,
 since the kit's ICG passes no edge in the timer while its test enable is held
 at 1, and times only their hold, which the repair then covers for both
 modes. It times only the hold of ``rst_n`` through the bypass as well, and
