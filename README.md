@@ -140,7 +140,8 @@ Closed:
   with an empty HOME: 19 of 19 steps in 1,165 s (19 min 24 s), run beside
   the release bars; and in a clean clone of the tree of e5a0a66 (taken
   before its last edit of runs/build_35d7b4a.rst, which CI does not read)
-  with an empty HOME: 19 of 19 steps in 847 s.
+  with an empty HOME: 19 of 19 steps in 847 s; and in a clean clone of
+  767a8fb with an empty HOME: 19 of 19 steps in 817 s.
 
 - The top's slew stage (e0b5cf3, `make mimo_detector-eco-slew`, part of
   `make signoff`): on the build of 35d7b4a it buffered `net6425`, and the
