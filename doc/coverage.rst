@@ -175,6 +175,50 @@ faulty copy the ``isolated`` run now fails at the fourth tone (field 8 is 8
 instead of 9), and copies with the fault in lane 5 of tile 3 and in lane 3
 of tile 0 fail as well. The unchanged RTL passes.
 
+Phase of the lockup latches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's lockup latches (``scan_lockup_tile1`` to ``scan_lockup_top``) must
+be open while ``clk`` is low, so that each link between partitions gains half
+a cycle of hold margin. A fault that inverts their enable (``if (!clk)`` read
+as ``if (!(!clk))``) leaves latches that are open while ``clk`` is high. A
+copy of the tree of f8c682d with this fault passed all 19 steps of
+``.ci/run`` (14 min 15 s), and no simulated output of ``mimo_detector`` can
+show it:
+
+- In the RTL each partition drives its ``scan_out`` low, since its chains
+  are stitched in the netlist, so the latches only ever pass 0. At the
+  ports the fault changes ``scan_out`` only before the first rising edge of
+  ``clk``, while the latch after ``u_tile3`` still holds its power-up value,
+  and the specification defines no output before the clock and reset have
+  acted.
+- In the netlist the top's own segment follows the last latch, so
+  ``scan_out`` leaves a flip-flop. Between two partitions a latch open while
+  ``clk`` is high shifts the same bits in zero-delay simulation, since a
+  flip-flop takes the old value of a latch that opens on its edge. We ran
+  the scan simulation of the scan case (tests/cases/scan_mimo_detector.v
+  with tests/cases/scan_det_tile.v) with its eight lockup latches changed to
+  ``DHLx1_ASAP7_75t_R``, in a copy of the tree whose scan trace also follows
+  that cell: all 8 chains passed, 1024 pattern bits each. With the trace as
+  committed the same netlist fails every chain, since the trace follows only
+  ``DLLx*`` latches. By their code, the top's scan stitching
+  (flow/mimo_detector/place_scan.tcl), which looks for the latches among
+  ``DLL*`` cells, and the full build's scan simulation would stop on such a
+  netlist; neither is part of CI, and we did not run the full build on it.
+
+The fault shows in the cell that synthesis picks, and in each link's hold
+margin, which only timing measures.
+``flow/check_scan_links.py`` follows each lockup latch's clock pin
+back to the port ``clk`` through buffers and inverters and fails a latch that
+is open while ``clk`` is high, or whose clock comes from anything else. The
+last latch of each chain, which synthesis names after ``scan_out``, is found
+by its D pin on ``u_tile3``'s ``scan_out``. CI runs it on the top's
+synthesized netlist (step ``scan_links_mimo_detector``), and ``make
+own-checks`` on the routed one. On the synthesized netlist of the faulty copy
+the check fails all four groups of latches (``DHLx1_ASAP7_75t_R``, open while
+``clk`` is high); ``make own-checks-bad`` holds it to a bad case
+(tests/cases/scan_lockup_phase_bad.v) with a latch of each wrong kind.
+
 Booth rows 0 to 5
 ~~~~~~~~~~~~~~~~~
 

@@ -271,7 +271,8 @@ top leaves the setup of its scan links (``scan_entry*``, and the lockup
 latches between partitions, on both sides) to ``shift``, and keeps their hold
 (constraints/mimo_detector_func.sdc); ``make own-checks`` fails the top's
 netlist if any of those registers or latches drives anything but a
-partition's ``scan_in``. A chip that reuses the partition must keep its
+partition's ``scan_in``, or if a lockup latch is not open while ``clk`` is
+low, and CI runs the same check on the top's synthesized netlist. A chip that reuses the partition must keep its
 ``scan_in`` so, or meet the ``func`` scan rows above. The partition was closed with a ``BUFx4_ASAP7_75t_R`` on every
 input (``clk`` too) and 10 fF on every output. The timing views carry the
 pins' own capacitance, so the top is timed with its real drivers and loads.

@@ -1,11 +1,17 @@
 #!/usr/bin/env python3
 """Scan links of the top: each chain's entry register and each lockup latch between partitions drives
-only a partition's scan_in bit.
+only a partition's scan_in bit, and every lockup latch is open while clk is low.
 
 The top's functional SDC leaves the setup of these links to the shift mode (set_false_path -setup from
 scan_entry* and scan_lockup_tile*, and to the latches' D pins). That holds only while nothing but a
 partition's scan_in, which the partition never reads with scan_en at 0, sees their outputs. This check
 reads the top's netlist and fails on any other load, and on a link that is missing.
+
+A lockup latch gives the link after it half a cycle of hold margin only if it opens at the falling edge.
+Zero-delay simulation cannot tell the phase: a latch open in the high phase shifts the same bits, since a
+flip-flop takes the old value of a latch that opens on its edge. So the check also follows each latch's
+clock pin back to the port clk through buffers and inverters, and fails a latch that is open while clk
+is high or whose clock comes from anything else.
 """
 import argparse
 import re
@@ -25,6 +31,17 @@ LINKS = {
 }
 CHAINS = 8                     # scan chains of the top
 REPEATER = re.compile(r"^(BUF|INV|HB)\w*_ASAP7_75t_(R|L|SL)$")
+INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(R|L|SL)$")
+# Lockup latches, and the kit's latches by the level at which they are open.
+LOCKUPS = ["scan_lockup_tile1", "scan_lockup_tile2", "scan_lockup_tile3", "scan_lockup_top"]
+# Synthesis names the last latch of a chain after the port scan_out that it drives, so it is found by
+# its D pin on the last partition's scan_out instead.
+LAST_LOCKUP = "scan_lockup_top"
+LAST_PARTITION = "u_tile3"
+LATCH_OPEN_LOW = re.compile(r"^DLLx\d+_ASAP7_75t_(R|L|SL)$")
+LATCH_OPEN_HIGH = re.compile(r"^DHLx\d+_ASAP7_75t_(R|L|SL)$")
+OUTPUT_PINS = ("Y", "Q", "QN", "GCLK")
+CLOCK = "clk"
 
 
 def split_top(text, separator):
@@ -61,6 +78,8 @@ def pins_of(body):
 def read_top(path, top):
     text = open(path).read()
     text = re.sub(r"//[^\n]*", "", text)
+    text = re.sub(r"\(\*.*?\*\)", "", text, flags=re.S)         # attributes, as synthesis writes them
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
     found = re.search(rf"\bmodule\s+{re.escape(top)}\b(.*?)\bendmodule\b", text, re.S)
     if not found:
         raise ValueError(f"no module {top} in {path}")
@@ -73,6 +92,31 @@ def read_top(path, top):
     header = re.search(rf"\bmodule\s+{re.escape(top)}\s*\((.*?)\)\s*;", text, re.S)
     ports = {port.strip().lstrip("\\") for port in header.group(1).split(",")} if header else set()
     return instances, ports
+
+
+def last_lockups(instances, pins_by_name, uses, chains):
+    """The cell that each bit of the last partition's scan_out feeds, through buffers, and what is amiss."""
+    by_name = {name.strip(): (master, name, pins) for master, name, pins in instances}
+    outputs = pins_by_name.get(LAST_PARTITION, {}).get("scan_out", [])
+    if len(outputs) != chains:
+        return [], [f"{LAST_PARTITION}/scan_out has {len(outputs)} bits, {chains} expected"]
+    latches, missing = [], []
+    for chain in range(chains):
+        loads, pending = [], [(outputs[chains - 1 - chain], LAST_PARTITION)]
+        while pending:
+            net, source = pending.pop()
+            for use in uses.get(net, []):
+                if use[0] == source:
+                    continue
+                if REPEATER.match(use[1]) and use[2] == "A":
+                    pending.append((pins_by_name[use[0]]["Y"][0], use[0]))
+                else:
+                    loads.append(use)
+        if len(loads) == 1 and loads[0][2] == "D":
+            latches.append(by_name[loads[0][0]])
+        else:
+            missing.append(f"{LAST_PARTITION}/scan_out[{chain}] feeds {loads or 'nothing'}, not one D pin")
+    return latches, missing
 
 
 def main():
@@ -137,6 +181,61 @@ def main():
                 print(f"      {line}")
         else:
             print(f"PASS  {prefix}[0..{args.chains - 1}]: each drives only {tile}/scan_in of its chain")
+
+    # Phase of each lockup latch: the level of clk at which it is open.
+    drivers = {}
+    for master, name, pins in instances:
+        for pin in OUTPUT_PINS:
+            for net in pins.get(pin, []):
+                drivers[net] = (name.strip(), master)
+    for prefix in LOCKUPS:
+        items += 1
+        if prefix == LAST_LOCKUP:
+            latches, missing = last_lockups(instances, pins_by_name, uses, args.chains)
+        else:
+            latches = [(master, name, pins) for master, name, pins in instances
+                       if name.lstrip("\\").startswith(prefix + "[")]
+            missing = []
+        if missing or len(latches) != args.chains:
+            print(f"FAIL  {prefix} phase: {len(latches)} latches, {args.chains} expected")
+            for line in missing:
+                print(f"      {line}")
+            failed += 1
+            continue
+        bad = []
+        for master, name, pins in latches:
+            if LATCH_OPEN_LOW.match(master):
+                open_low = True
+            elif LATCH_OPEN_HIGH.match(master):
+                open_low = False
+            else:
+                bad.append(f"{name.strip()}: {master} is not a latch of the kit")
+                continue
+            clock = pins.get("CLK", [])
+            if len(clock) != 1:
+                bad.append(f"{name.strip()}: no single CLK pin")
+                continue
+            net, path = clock[0], []
+            while net.lstrip("\\") != CLOCK and net in drivers and REPEATER.match(drivers[net][1]) \
+                    and len(path) < 100:
+                driver, cell = drivers[net]
+                path.append(driver)
+                if INVERTER.match(cell):
+                    open_low = not open_low
+                net = pins_by_name[driver]["A"][0]
+            if net.lstrip("\\") != CLOCK or net.lstrip("\\") not in ports:
+                source = drivers.get(net, ("nothing", ""))[0]
+                bad.append(f"{name.strip()}: CLK comes from {source} on net {net}, not from the port {CLOCK}")
+            elif not open_low:
+                bad.append(f"{name.strip()}: {master}, open while {CLOCK} is high"
+                           f" ({len(path)} buffers and inverters on its clock)")
+        if bad:
+            failed += 1
+            print(f"FAIL  {prefix}[0..{args.chains - 1}]: a latch not open while {CLOCK} is low")
+            for line in bad:
+                print(f"      {line}")
+        else:
+            print(f"PASS  {prefix}[0..{args.chains - 1}]: each open while {CLOCK} is low")
     print(f"SCAN-LINKS {'FAIL' if failed else 'PASS'} ({failed} failed)")
     return 1 if failed else 0
 

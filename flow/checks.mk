@@ -84,8 +84,19 @@ own-checks-bad:
 	@for line in "FAIL  scan_entry[0..1]: a load other than u_tile0/scan_in" \
 	    "FAIL  scan_lockup_tile1[0..1]: a load other than u_tile1/scan_in" \
 	    "FAIL  scan_lockup_tile2: 1 link cells, 2 expected" \
-	    "FAIL  scan_lockup_tile3[0..1]: a load other than u_tile3/scan_in" "SCAN-LINKS FAIL (4 failed)"; do \
+	    "FAIL  scan_lockup_tile3[0..1]: a load other than u_tile3/scan_in" \
+	    "FAIL  scan_lockup_tile2 phase: 1 latches, 2 expected" "SCAN-LINKS FAIL (5 failed)"; do \
 	  grep -qxF -- "$$line" $(OWN_BAD)/scan_links.log || { echo "scan links case: no line '$$line'"; exit 1; }; \
+	done
+	python3 flow/check_scan_links.py --netlist tests/cases/scan_lockup_phase_bad.v --chains 2 \
+	  > $(OWN_BAD)/scan_lockup_phase.log 2>&1; test $$? -eq 1
+	@for line in "FAIL  scan_lockup_tile1[0..1]: a latch not open while clk is low" \
+	    '      \scan_lockup_tile1[0]$$_DLATCH_P_: DHLx1_ASAP7_75t_R, open while clk is high (0 buffers and inverters on its clock)' \
+	    '      \scan_lockup_tile2[1]$$_DLATCH_N_: DLLx1_ASAP7_75t_R, open while clk is high (2 buffers and inverters on its clock)' \
+	    '      \scan_out[0]$$_DLATCH_N_: CLK comes from clock_gate on net clk_gated, not from the port clk' \
+	    '      \scan_out[1]$$_DFF_P_: DFFHQNx1_ASAP7_75t_R is not a latch of the kit' \
+	    "PASS  scan_lockup_tile3[0..1]: each open while clk is low" "SCAN-LINKS FAIL (3 failed)"; do \
+	  grep -qxF -- "$$line" $(OWN_BAD)/scan_lockup_phase.log || { echo "lockup phase case: no line '$$line'"; exit 1; }; \
 	done
 	python3 flow/check_scan_links.py --netlist $(OWN_BAD)/missing.v > $(OWN_BAD)/scan_links_missing.log 2>&1; \
 	  test $$? -eq 1

@@ -54,6 +54,8 @@ flow_lane() {
     after flow_det_tile views_det_tile make det_tile-abstract BUILD="$FLOW" THREADS=4 \
         DET_TILE_VIEW_ODB="$placed"
     after views_det_tile synth_mimo_detector make mimo_detector-synth BUILD="$FLOW" THREADS=4
+    after synth_mimo_detector scan_links_mimo_detector python3 flow/check_scan_links.py \
+        --netlist "$FLOW/mimo_detector/results/1_2_yosys.v"
     after synth_mimo_detector early_mimo_detector signoff run signoff/mimo_detector.toml -j 4 \
         -D tile_views="$FLOW/det_tile/views" -D top_results="$FLOW/mimo_detector/results" \
         --early "$FLOW/mimo_detector/results/1_2_yosys.v" --out "$CI/early_mimo_detector"
@@ -94,7 +96,8 @@ partition_mutants_lane() {
 # The flow lane takes 8 threads, the top's mutant draw 4, the partition's draw and coverage 2 and the
 # short checks 1, which is 15 in all. The top's draw is the longest check besides the flow, so it gets the
 # larger share of the 6 threads for mutants.
-STEPS=(flow_det_tile early_det_tile floorplan_det_tile views_det_tile synth_mimo_detector early_mimo_detector
+STEPS=(flow_det_tile early_det_tile floorplan_det_tile views_det_tile synth_mimo_detector
+    scan_links_mimo_detector early_mimo_detector
     mutants_mimo_detector
     mutants_det_tile coverage_det_tile coverage_mimo_detector
     model cases bench_det_tile bench_mimo_detector own_checks_bad scan_cases spine_rule xcheck

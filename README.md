@@ -115,6 +115,12 @@ Closed:
   After release 1.0 the `isolated` case gained tones that put Booth rows 0
   to 5 of every LLR lane on rounding ties, so every stuck-at fault there is
   seen (model/booth_faults.py; doc/coverage.rst).
+- A lockup latch open while `clk` is high changes no output of the bench and
+  no shifted bit, since in the RTL the partitions drive their `scan_out` low
+  and in zero-delay simulation such a latch shifts the same bits. The scan
+  link check fails it by its cell and clock, and CI runs that check on the top's
+  synthesized netlist; a copy with that fault in the RTL failed there
+  (doc/coverage.rst, Phase of the lockup latches).
 - `make signoff` builds both levels in one run (4 h 02 min for the build
   of 401b9cd, 3 h 40 min for release 1.0): the top is built on the routed
   partition's views while the partition's ECO rounds run, and its ECO takes
@@ -184,6 +190,10 @@ Open:
   They meet the 10 ns clock with the partition's budget at 6500 ps; a
   layout run with a target would shorten them.
 - The partition and the top carry no spare cells yet.
+- The lockup latch phase part of the scan link check has run on
+  synthesized top netlists only (CI's and the faulty copy's); no routed top
+  has been built since it was added, so `make own-checks` has not run it on
+  one.
 - Release 1.2 (views that bound flat timing, spare cells at both levels) is
   deferred. Its builds and fixes were made on a branch that is not part of
   this repository, so none of them is recorded or claimed here.
@@ -234,8 +244,9 @@ It runs the model's self-check, regenerates the cases and compares them,
 runs `signoff run --only lock,design,bench,mutants,coverage` at both levels,
 the own checks on their bad inputs, the scan cases, the spine rule and the four-state run,
 takes the partition through global placement with the flow's own checks,
-runs `signoff run --early` at both levels, and holds the placed design to the
-floorplan targets. `make signoff` (outside CI, flow/signoff_build.sh)
+runs `signoff run --early` at both levels, holds the placed design to the
+floorplan targets, and checks the scan links and the phase of the lockup
+latches on the top's synthesized netlist. `make signoff` (outside CI, flow/signoff_build.sh)
 rebuilds both levels from a clean checkout to GDS with their ECOs and the
 partition's views, runs the sign-off at both levels with `--record`, flat
 timing, the hand-off views with the LEF check and their comparison with flat
@@ -269,7 +280,7 @@ from the commit). Other targets:
 | `make scan-sim-det_tile`, `scan-sim-mimo_detector` | scan shift simulation through every chain |
 | `make flat-timing` | flat timing in sta, one session per corner and mode |
 | `make scan-enable-report` | `scan_en`'s worst setup and hold paths on each routed level in `shift` at SS, TT and FF, to the scan flops, the clock gates and, at the top, the partitions (build/scan_enable) |
-| `make own-checks`, `own-checks-bad`, `xcheck` | SLVT share, floorplan items, scan links, four-state run |
+| `make own-checks`, `own-checks-bad`, `xcheck` | SLVT share, floorplan items, scan links and lockup latch phase, four-state run |
 | `make spine-rule-bad`, `spine-rule-good` | the spine's return-rule assertion on a late far pair, and on the real spine |
 | `make power-bumps`, `power-bumps-check` | the top's bump feed points for the sign-off, and their check against the layout |
 | `make check-floorplan` | floorplan targets on the placed databases |
