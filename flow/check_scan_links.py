@@ -94,24 +94,43 @@ def read_top(path, top):
     return instances, ports
 
 
-def last_lockups(instances, pins_by_name, uses, chains):
-    """The cell that each bit of the last partition's scan_out feeds, through buffers, and what is amiss."""
+def report(item, bad, failure, success):
+    """Prints one item with its faults, and gives 1 if it failed."""
+    if not bad:
+        print(f"PASS  {item}: {success}")
+        return 0
+    print(f"FAIL  {item}: {failure}")
+    for line in bad:
+        print(f"      {line}")
+    return 1
+
+
+def loads_of(net, source, uses, pins_by_name, ports, top):
+    """Loads of a net, through the buffers and inverters that the flow put on it; a port is a load too."""
+    loads, pending = [], [(net, source)]
+    while pending:
+        net, source = pending.pop()
+        if net.lstrip("\\") in ports:
+            loads.append(("port", top, net, 0))
+        for use in uses.get(net, []):
+            if use[0] == source:
+                continue
+            if REPEATER.match(use[1]) and use[2] == "A":
+                pending.append((pins_by_name[use[0]]["Y"][0], use[0]))
+            else:
+                loads.append(use)
+    return loads
+
+
+def last_lockups(instances, pins_by_name, uses, ports, top, chains):
+    """The cell that each bit of the last partition's scan_out feeds, and what is amiss."""
     by_name = {name.strip(): (master, name, pins) for master, name, pins in instances}
     outputs = pins_by_name.get(LAST_PARTITION, {}).get("scan_out", [])
     if len(outputs) != chains:
         return [], [f"{LAST_PARTITION}/scan_out has {len(outputs)} bits, {chains} expected"]
     latches, missing = [], []
     for chain in range(chains):
-        loads, pending = [], [(outputs[chains - 1 - chain], LAST_PARTITION)]
-        while pending:
-            net, source = pending.pop()
-            for use in uses.get(net, []):
-                if use[0] == source:
-                    continue
-                if REPEATER.match(use[1]) and use[2] == "A":
-                    pending.append((pins_by_name[use[0]]["Y"][0], use[0]))
-                else:
-                    loads.append(use)
+        loads = loads_of(outputs[chains - 1 - chain], LAST_PARTITION, uses, pins_by_name, ports, top)
         if len(loads) == 1 and loads[0][2] == "D":
             latches.append(by_name[loads[0][0]])
         else:
@@ -158,29 +177,11 @@ def main():
                 continue
             chain = int(re.match(rf"^\\?{prefix}\[(\d+)\]", name).group(1))
             expected = [(tile, PARTITION, "scan_in", chain)]
-            got = []
-            # Buffers and inverters that the flow put on the link are followed to their loads.
-            pending = [(output[0], name.strip())]
-            while pending:
-                net, source = pending.pop()
-                if net.lstrip("\\") in ports:
-                    got.append(("port", args.top, net, 0))
-                for use in uses.get(net, []):
-                    if use[0] == source:
-                        continue
-                    if REPEATER.match(use[1]) and use[2] == "A":
-                        pending.append((pins_by_name[use[0]]["Y"][0], use[0]))
-                    else:
-                        got.append(use)
+            got = loads_of(output[0], name.strip(), uses, pins_by_name, ports, args.top)
             if got != expected:
                 bad.append(f"{name.strip()} drives {got or 'nothing'}")
-        if bad:
-            failed += 1
-            print(f"FAIL  {prefix}[0..{args.chains - 1}]: a load other than {tile}/scan_in")
-            for line in bad:
-                print(f"      {line}")
-        else:
-            print(f"PASS  {prefix}[0..{args.chains - 1}]: each drives only {tile}/scan_in of its chain")
+        failed += report(f"{prefix}[0..{args.chains - 1}]", bad, f"a load other than {tile}/scan_in",
+                         f"each drives only {tile}/scan_in of its chain")
 
     # Phase of each lockup latch: the level of clk at which it is open.
     drivers = {}
@@ -191,7 +192,7 @@ def main():
     for prefix in LOCKUPS:
         items += 1
         if prefix == LAST_LOCKUP:
-            latches, missing = last_lockups(instances, pins_by_name, uses, args.chains)
+            latches, missing = last_lockups(instances, pins_by_name, uses, ports, args.top, args.chains)
         else:
             latches = [(master, name, pins) for master, name, pins in instances
                        if name.lstrip("\\").startswith(prefix + "[")]
@@ -229,13 +230,8 @@ def main():
             elif not open_low:
                 bad.append(f"{name.strip()}: {master}, open while {CLOCK} is high"
                            f" ({len(path)} buffers and inverters on its clock)")
-        if bad:
-            failed += 1
-            print(f"FAIL  {prefix}[0..{args.chains - 1}]: a latch not open while {CLOCK} is low")
-            for line in bad:
-                print(f"      {line}")
-        else:
-            print(f"PASS  {prefix}[0..{args.chains - 1}]: each open while {CLOCK} is low")
+        failed += report(f"{prefix}[0..{args.chains - 1}]", bad, f"a latch not open while {CLOCK} is low",
+                         f"each open while {CLOCK} is low")
     print(f"SCAN-LINKS {'FAIL' if failed else 'PASS'} ({failed} failed)")
     return 1 if failed else 0
 
