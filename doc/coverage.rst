@@ -214,9 +214,10 @@ is open while ``clk`` is high, or whose clock comes from anything else. The
 last latch of each chain, which synthesis names after ``scan_out``, is found
 by its D pin on ``u_tile3``'s ``scan_out``. CI runs it on the top's
 synthesized netlist (step ``scan_links_mimo_detector``), and ``make
-own-checks`` on the routed one. On the synthesized netlist of the faulty copy
-the check fails all four groups of latches (``DHLx1_ASAP7_75t_R``, open while
-``clk`` is high); ``make own-checks-bad`` holds it to a bad case
+own-checks`` on the routed one. With the fault in a clone of 8d66bb1,
+``.ci/run`` failed that step alone (19 of 20 passed, 14 min 34 s): the check
+failed all four groups of latches (``DHLx1_ASAP7_75t_R``, open while ``clk``
+is high). ``make own-checks-bad`` holds it to a bad case
 (tests/cases/scan_lockup_phase_bad.v) with a latch of each wrong kind.
 
 Booth rows 0 to 5

@@ -119,8 +119,8 @@ Closed:
   no shifted bit, since in the RTL the partitions drive their `scan_out` low
   and in zero-delay simulation such a latch shifts the same bits. The scan
   link check fails it by its cell and clock, and CI runs that check on the top's
-  synthesized netlist; a copy with that fault in the RTL failed there
-  (doc/coverage.rst, Phase of the lockup latches).
+  synthesized netlist; with that fault in a clone of 8d66bb1, `.ci/run`
+  failed that step alone (doc/coverage.rst, Phase of the lockup latches).
 - `make signoff` builds both levels in one run (4 h 02 min for the build
   of 401b9cd, 3 h 40 min for release 1.0): the top is built on the routed
   partition's views while the partition's ECO rounds run, and its ECO takes
