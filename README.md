@@ -147,7 +147,8 @@ Closed:
   the release bars; and in a clean clone of the tree of e5a0a66 (taken
   before its last edit of runs/build_35d7b4a.rst, which CI does not read)
   with an empty HOME: 19 of 19 steps in 847 s; and in a clean clone of
-  767a8fb with an empty HOME: 19 of 19 steps in 817 s.
+  767a8fb with an empty HOME: 19 of 19 steps in 817 s; and in a clean clone
+  of 355324f with an empty HOME: 20 of 20 steps in 881 s.
 
 - The top's slew stage (e0b5cf3, `make mimo_detector-eco-slew`, part of
   `make signoff`): on the build of 35d7b4a it buffered `net6425`, and the
