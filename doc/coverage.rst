@@ -183,15 +183,14 @@ be open while ``clk`` is low, so that each link between partitions gains half
 a cycle of hold margin. A fault that inverts their enable (``if (!clk)`` read
 as ``if (!(!clk))``) leaves latches that are open while ``clk`` is high. A
 copy of the tree of f8c682d with this fault passed all 19 steps of
-``.ci/run`` (14 min 15 s), and no simulated output of ``mimo_detector`` can
-show it:
+``.ci/run`` (14 min 15 s), and no output that the specification defines
+shows it:
 
 - In the RTL each partition drives its ``scan_out`` low, since its chains
   are stitched in the netlist, so the latches only ever pass 0. At the
   ports the fault changes ``scan_out`` only before the first rising edge of
   ``clk``, while the latch after ``u_tile3`` still holds its power-up value,
-  and the specification defines no output before the clock and reset have
-  acted.
+  where the specification leaves ``scan_out`` free.
 - In the netlist the top's own segment follows the last latch, so
   ``scan_out`` leaves a flip-flop. Between two partitions a latch open while
   ``clk`` is high shifts the same bits in zero-delay simulation, since a

@@ -103,7 +103,8 @@ Top level ``mimo_detector``
    * - ``scan_out``
      - out
      - 8
-     - scan chain outputs (driven low until the chains are stitched)
+     - scan chain outputs (low from the first rising edge of ``clk`` until
+       the chains are stitched)
 
 That makes 351 signal pins. ``llr_valid`` is low for at least one cycle after
 each transfer, so the LLR port delivers at most one word every 2 cycles, which

@@ -115,8 +115,9 @@ Closed:
   After release 1.0 the `isolated` case gained tones that put Booth rows 0
   to 5 of every LLR lane on rounding ties, so every stuck-at fault there is
   seen (model/booth_faults.py; doc/coverage.rst).
-- A lockup latch open while `clk` is high changes no output of the bench and
-  no shifted bit, since in the RTL the partitions drive their `scan_out` low
+- A lockup latch open while `clk` is high changes `scan_out` only before the
+  first rising edge of `clk`, where the specification leaves it free, and no
+  shifted bit, since in the RTL the partitions drive their `scan_out` low
   and in zero-delay simulation such a latch shifts the same bits. The scan
   link check fails it by its cell and clock, and CI runs that check on the top's
   synthesized netlist; with that fault in a clone of 8d66bb1, `.ci/run`
